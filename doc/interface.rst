@@ -177,7 +177,9 @@ register gated by the synchronized reset of their domain (see Resets).
 
 A transfer takes place on a rising edge of its clock where valid and ready are both high.
 A valid, once high, stays high with its data unchanged until the transfer; the block
-keeps this rule on its outputs and expects it on its inputs.
+keeps this rule on its outputs and expects it on its inputs. The one exception is a
+reset of the block's domain, which drops the block's valid outputs without a transfer
+(see Resets).
 
 Input stream
 ------------
@@ -229,8 +231,13 @@ element. A beat with ``tlast`` on another element, or the last element without
      - any
      - accepted and dropped; sets IRQ_STATUS.stream_error
 
-A beat is accepted only when its destination is open. A beat for a closed destination
-is held (``s_axis_tready`` low) until the destination opens; later beats wait behind it.
+A beat takes effect only when its destination is open. The block has a two-beat input
+queue, and ``s_axis_tready`` is predicted from the beat on the port, so it is exact for
+the beats of one vector. When the destination changes, one beat for a closed
+destination can be accepted. It waits at the head of the queue until the destination
+opens, at most one more beat is accepted behind it, and ``s_axis_tready`` then stays
+low. Nothing is written and no product is issued for a beat while its destination is
+closed.
 
 .. list-table::
    :header-rows: 1
@@ -269,8 +276,9 @@ is held (``s_axis_tready`` low) until the destination opens; later beats wait be
      - open
 
 The vectors of a pass therefore cannot be overwritten while the pass reads them, and W1
-and E must be streamed after the fold command. A Z1 or E beat sent before that command is
-written (Z1) or held (E) but does not count toward the pass.
+and E must be streamed after the fold command. A Z1 beat sent before that command is
+written but does not count toward the pass. An E beat sent before it waits until the
+command and then counts as E[0].
 
 Entries
 ^^^^^^^
@@ -360,9 +368,9 @@ Back-pressure
 -------------
 
 Low ``m_axis_tready`` or ``commit_ready`` for any number of cycles loses no result. A
-lane holds a finished product until its destination can take it, and products are issued
-only against free space at their destination, so the lanes stall and then the input
-stream is held. The two outputs are independent: T[i] may leave one port many rows
+finished product leaves its lane only when its destination has space, so the lanes
+stall and then the input stream is held. Products of the cross-term pass are issued only
+against space reserved at their destination. The two outputs are independent: T[i] may leave one port many rows
 before the other.
 
 Passes
@@ -418,7 +426,7 @@ apply to read-write registers.
      - STATUS
      - RO
      - 0
-     - bit 0 cross busy, bit 1 fold busy, bit 2 entry buffer 0 full, bit 3 entry buffer 1 full, bit 4 W1 complete, bit 5 E complete
+     - bit 0 cross busy, bit 1 fold busy, bit 2 entry buffer 0 full, bit 3 entry buffer 1 full, bit 4 W1 complete, bit 5 E complete (bits 4 and 5 read 0 outside a fold pass)
    * - 0x00C
      - IRQ_ENABLE
      - RW
@@ -463,13 +471,17 @@ Requests that meet
 
    * - case
      - outcome
-   * - write to CONTROL, R, U1 or ROW_BASE while a pass runs (STATUS bit 0 or 1 set)
+   * - write to CONTROL (whatever its value), R, U1 or ROW_BASE while a pass runs (STATUS bit 0 or 1 set)
      - SLVERR, no effect
    * - CONTROL with both start bits set
      - SLVERR, no effect
-   * - CONTROL with no start bit set
+   * - CONTROL with no start bit set while no pass runs
      - OKAY, no effect
-   * - R written before the cross-term pass ends, or written twice
+   * - STATUS read after the response to a start write
+     - the busy bit of that pass reads 1 until its done flag has been set in IRQ_STATUS, so
+       you can stream the next window's vectors once busy reads 0
+   * - R written while no pass runs, at any time before the fold command (for example
+       before the cross-term pass starts), or written more than once
      - OKAY; the value present when the fold command is written is used
    * - read and write of one register accepted in the same cycle
      - the read returns the value from before the write
@@ -477,6 +489,8 @@ Requests that meet
      - the bit stays set
    * - a row with no entries
      - expressed as an empty-row entry; its sums and T are 0
+   * - an entry chunk of 64 beats whose last beat lacks ``tlast``
+     - the chunk ends at its 64th beat and IRQ_STATUS.stream_error is set
    * - a stream of the wrong length
      - see Input stream; a fold pass whose W2 or T vector is short does not end until a core reset
 
@@ -511,3 +525,24 @@ while the logic behind it is in reset.
 
 The first transfer after a reset is accepted as soon as its ready rises, two edges after
 the pin rises.
+
+A reset that meets a start or done event between the two clocks has these outcomes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``lite_rst_n`` takes effect after an accepted start write
+     - the pass starts, with the values of R, U1 and ROW_BASE from before the reset
+   * - ``rst_n`` takes effect before the core has taken a start
+     - no pass runs, and STATUS reads idle once both resets have ended
+   * - ``rst_n`` takes effect on the edge of the pass's last output beat or later
+     - the done flag can be lost
+   * - the pass ends while the AXI4-Lite domain is already in reset
+     - the done flag is set when that reset ends
+   * - ``lite_rst_n`` takes effect while the done event is on its way from ``clk`` to ``lite_clk``, or later
+     - the done flag is cleared with the other registers
+
+A done flag that meets either reset can therefore be lost. Read STATUS to tell whether a
+pass has ended.
