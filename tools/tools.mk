@@ -1,0 +1,31 @@
+# Tool bindings
+
+SYNTH_TOOL ?= gatesyn
+ROUTER_EXE ?= /usr/local/bin/laypnr
+EQUIVALENCE_TOOL ?= eqcheck
+
+# Run the flow's OpenROAD steps on the router
+FLOW_TOOLS = OPENROAD_EXE=$(ROUTER_EXE)
+
+# Synthesis
+SYNTH_DIR := build/synth
+SYNTH_TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
+SYNTH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SYNTH_SDC := constraints/func.sdc
+
+.PHONY: synth equivalence
+
+synth: $(SYNTH_DIR)/$(SYNTH_TOP).v
+
+$(SYNTH_DIR)/$(SYNTH_TOP).v: tools/synth.tcl tools/tools.mk $(SYNTH_SDC) design.json $(SYNTH_FILES)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_TOP) $(SYNTH_SDC) $(SYNTH_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E '^synthesis:|FLOW-040' $(SYNTH_DIR)/synth.log
+
+# Equivalence of a netlist with the RTL, by default the last netlist of the flow
+NETLIST ?= $(PLACED_NETLIST)
+
+equivalence: $(SYNTH_DIR)/$(SYNTH_TOP).v
+	@test -n "$(NETLIST)" || { echo "equivalence: name the netlist, as NETLIST=PATH"; exit 1; }
+	SYNTH_TOOL=$(SYNTH_TOOL) EQUIVALENCE_TOOL=$(EQUIVALENCE_TOOL) python3 tools/equivalence.py $(NETLIST) --stages $(SYNTH_DIR)/stages --work build/equivalence
