@@ -1,0 +1,56 @@
+# Wolin-FAU sign-off configuration
+
+include = "signoff/wolin_fau.limits.toml"
+design = "design.json"
+
+# lite_clk is clk divided by two outside the block, with rising edges on every other clk edge
+related_clocks = [["clk", "lite_clk"]]
+
+[files]
+synth = "build/synth/wolin_fau.v"
+def = "build/flow/results/asap7/wolin_fau/base/6_final.def"
+gds = "build/flow/results/asap7/wolin_fau/base/6_final.gds"
+
+# Modes, functional first
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAM macros of the platform, with the project's own simulation models
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# Scan chains are stitched after the first global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops replace plain ones after the floorplan and the chains are stitched by location after global placement"
+
+# Reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "lite_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each asserted and released through a two-stage synchronizer in its own domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "lite_rst_n"]
+modes = ["shift"]
+reason = "the synchronizers are kept off the scan chains and have no test bypass, so in test mode the reset pins still reach only their first stages"
+
+# Activity for power from the sustained workload, over the busy window that the testbench prints
+[power]
+workload = "test=workload"
+from_ns = "busy_start_ns"
+to_ns = "busy_end_ns"
