@@ -23,24 +23,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943},
-    {"port": "lite_clk", "period_ns": 1.886, "target_ns": 1.886}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "lite_clk",
+      "period_ns": 1.886,
+      "target_ns": 1.886
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "lite_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "lite_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "wolin_fau_tb",
-    "files": ["tb/models/fakeram7_64x256.v", "tb/models/fakeram_256x64.v", "tb/wolin_fau_tb.sv"],
+    "files": [
+      "tb/models/fakeram7_64x256.v",
+      "tb/models/fakeram_256x64.v",
+      "tb/wolin_fau_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=order",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_lite",
+      "+test=reset_both",
+      "+test=reset_done"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/wolin_model.py",
-  "macros": ["fakeram7_64x256", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/flow.sdc"]},
-  "goal": {"figure": "bench_product_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_product_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
