@@ -1,0 +1,72 @@
+# Wolin-FAU flow settings
+
+PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/..)
+FLOW_SCRIPTS := $(PROJECT_DIR)/flow
+
+# Design and inputs
+export DESIGN_NAME = wolin_fau
+export PLATFORM = asap7
+export WORK_HOME ?= $(PROJECT_DIR)/build/flow
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/wolin_fau.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/flow.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# Libraries and corners
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+MACRO_NAMES = fakeram7_64x256 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The platform assigns DONT_USE_CELLS after this file is read, so override it.
+# DFFHQx4 has no scan twin and must never appear after the scan swap.
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+export DONT_USE_CELLS
+
+# Floorplan
+# A 3:2 outline at 54% utilization over the core less the keep-out, from the
+# first placement's 12,182 um2 of cells and 18,522 um2 of macros. The height is
+# a multiple of 2.16 um (rows and M4 tracks), so that macros flush with the
+# north edge keep their pins on track, and the width puts the keep-out's west
+# edge between two M9 straps.
+export DIE_AREA = 0 0 307.8 205.2
+export CORE_AREA = 0 0 307.8 205.2
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export SCAN_EXCLUDE = u_core_reset_sync* u_lite_reset_sync*
+
+# Macro placement
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_placement.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export LANE_INSTANCES = gen_lane*
+export LANE_KEEPOUT_CLEARANCE = 50
+
+# Power grid
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export BUMP_PITCH = 50
+export BUMP_SIZE = 16
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/bumps.tcl
+
+# Pins
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+
+# Placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = 16
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/flow_checks.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/repair.tcl
+export TNS_END_PERCENT = 100
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
