@@ -386,7 +386,8 @@ is then set.
 
 Fold pass (CONTROL.start_fold). Write R (and U1 if it changed), then CONTROL, then stream
 W1 (tuser 0), E (tuser 4), W2 (tuser 5) and T (tuser 6). The values of R and U1 are
-copied at the start, and u' is computed from them and shown in U_PRIME. Each W2[j] beat
+copied at the start, and u' is computed from them. U_PRIME shows it from the edge that
+sets IRQ_STATUS.fold_done. Each W2[j] beat
 issues mont(r, W2[j]), and W'[j] = W1[j] + that product leaves on the output stream. Each
 T[i] beat issues mont(r, T[i]), and E'[i] = E[i] + that product is written back to E bank
 i mod 2 and leaves on the output stream. The pass ends when the u' beat has left, which
@@ -402,7 +403,8 @@ Registers
 
 Addresses are byte offsets. Unlisted addresses read 0 and write nothing, and answer
 SLVERR. A write to a read-only register answers SLVERR and has no effect. Byte strobes
-apply to read-write registers.
+apply to every writable register, CONTROL and IRQ_STATUS included (bits 7:0 need
+``wstrb[0]``).
 
 .. list-table::
    :header-rows: 1
@@ -461,7 +463,7 @@ apply to read-write registers.
      - UP0 to UP7
      - RO
      - 0
-     - u' = u1 + r from the last fold pass, same word order
+     - u' = u1 + r from the last fold pass, same word order, updated when fold_done is set
 
 Requests that meet
 ^^^^^^^^^^^^^^^^^^
@@ -474,6 +476,8 @@ Requests that meet
    * - write to CONTROL (whatever its value), R, U1 or ROW_BASE while a pass runs (STATUS bit 0 or 1 set)
      - SLVERR, no effect
    * - CONTROL with both start bits set
+     - SLVERR, no effect
+   * - CONTROL with a start bit while the core domain is in reset
      - SLVERR, no effect
    * - CONTROL with no start bit set while no pass runs
      - OKAY, no effect
@@ -494,9 +498,11 @@ Requests that meet
    * - a stream of the wrong length
      - see Input stream; a fold pass whose W2 or T vector is short does not end until a core reset
 
-The slave takes one write (address and data together) and one read at a time. A write
-is accepted when AWVALID and WVALID are both high, and its response follows in the
-next cycle or later.
+The slave takes one write and one read at a time. Write address and write data are taken
+independently, each with its ready high while the slave is free, and the write takes
+effect on the edge where the second of them is taken. That edge counts as the write's
+acceptance for the same-cycle rule above. The response follows in the next cycle or
+later.
 
 Resets
 ------
