@@ -3,6 +3,7 @@
 module commit_port (
   input  wire         clk,
   input  wire         reset,
+  input  wire         port_reset,
   input  wire         scan_en,
 
   input  wire         start,
@@ -28,7 +29,7 @@ module commit_port (
   reg [7:0]   sent;
 
   assign in_ready = ~tail_valid;
-  assign commit_valid = head_valid & ~reset;
+  assign commit_valid = head_valid & ~port_reset;
   assign commit_scalar = head_data;
 
   wire push = in_valid & in_ready;

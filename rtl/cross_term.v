@@ -10,7 +10,7 @@ module cross_term #(
   input  wire                 start,
   input  wire [255:0]         u1_value,
   output reg                  busy,
-  output wire                 done,
+  output reg                  done,
 
   input  wire [1:0]           slot_done,
   output wire                 read_slot,
@@ -70,7 +70,6 @@ module cross_term #(
   reg         stage1_valid;
   reg         stage1_context;
   reg         stage1_init;
-  reg         stage2_valid;
   reg         stage2_context;
   reg         stage2_init;
 
@@ -95,10 +94,10 @@ module cross_term #(
   // Slot and context follow the row parity
   wire take_context = take_count[0];
   wire out_context = out_count[0];
-  wire [1:0] in_adder;
 
-  assign in_adder[0] = (select_valid & ~select_context) | (stage1_valid & ~stage1_context) | (stage2_valid & ~stage2_context);
-  assign in_adder[1] = (select_valid & select_context) | (stage1_valid & stage1_context) | (stage2_valid & stage2_context);
+  // Track the contexts held in the select, stage1 or stage2 registers. The
+  // flags are registered because they gate the 256-bit select mux.
+  reg [1:0] in_adder;
 
   wire [1:0] formed;
 
@@ -113,11 +112,14 @@ module cross_term #(
 
   assign result_ready = ~in_adder[result_context];
 
+  wire select_load = take_result | take_init;
+  wire select_load_context = take_result ? result_context : take_context;
+
   wire select_clock;
 
   clock_gate u_select_gate (
     .clk         (clk),
-    .enable      (take_result | take_init),
+    .enable      (select_load),
     .test_enable (scan_en),
     .gated_clk   (select_clock)
   );
@@ -143,12 +145,21 @@ module cross_term #(
     if (reset) begin
       select_valid <= 1'b0;
       stage1_valid <= 1'b0;
-      stage2_valid <= 1'b0;
     end else begin
-      select_valid <= take_result | take_init;
+      select_valid <= select_load;
       stage1_valid <= select_valid;
-      stage2_valid <= stage1_valid;
     end
+  end
+
+  wire [1:0] select_load_mask = {select_load & select_load_context, select_load & ~select_load_context};
+  wire [1:0] select_mask = {select_valid & select_context, select_valid & ~select_context};
+  wire [1:0] stage1_mask = {stage1_valid & stage1_context, stage1_valid & ~stage1_context};
+
+  always @(posedge clk) begin
+    if (reset)
+      in_adder <= 2'b00;
+    else
+      in_adder <= select_load_mask | select_mask | stage1_mask;
   end
 
   always @(posedge clk) begin
@@ -295,11 +306,13 @@ module cross_term #(
   end
 
   // The pass ends when T[127] has left both ports
+  wire finish = busy & t_last_seen & commit_last_seen;
+
   always @(posedge clk) begin
     if (reset | start) begin
       t_last_seen <= 1'b0;
       commit_last_seen <= 1'b0;
-    end else if (done) begin
+    end else if (finish) begin
       t_last_seen <= 1'b0;
       commit_last_seen <= 1'b0;
     end else begin
@@ -310,15 +323,21 @@ module cross_term #(
     end
   end
 
-  assign done = busy & t_last_seen & commit_last_seen;
-
   always @(posedge clk) begin
     if (reset)
       busy <= 1'b0;
     else if (start)
       busy <= 1'b1;
-    else if (done)
+    else if (finish)
       busy <= 1'b0;
+  end
+
+  // Send the done event from a register beside the busy flag
+  always @(posedge clk) begin
+    if (reset)
+      done <= 1'b0;
+    else
+      done <= finish;
   end
 
 endmodule

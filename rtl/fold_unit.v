@@ -9,7 +9,7 @@ module fold_unit (
   input  wire [255:0]         r_value,
   input  wire [255:0]         u1_value,
   output reg                  busy,
-  output wire                 done,
+  output reg                  done,
   output reg  [255:0]         u_prime,
   output reg  [255:0]         r,
 
@@ -197,16 +197,24 @@ module fold_unit (
     end
   end
 
-  // The pass ends when u' has left
-  assign done = busy & u_prime_sent;
+  // The pass ends when u' has left. Send the done event from a register, since it
+  // travels to the control registers from the output port's handshake.
+  wire finish = busy & u_prime_sent;
 
   always @(posedge clk) begin
     if (reset)
       busy <= 1'b0;
     else if (start)
       busy <= 1'b1;
-    else if (done)
+    else if (finish)
       busy <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (reset)
+      done <= 1'b0;
+    else
+      done <= finish;
   end
 
 endmodule

@@ -6,15 +6,21 @@ module reset_sync (
   output wire reset_out
 );
 
-  reg stage1;
-  reg stage2;
+  wire stage1;
 
-  // Shift the inverted pin through both stages
-  always @(posedge clk) begin
-    stage1 <= ~reset_n_in;
-    stage2 <= stage1;
-  end
+  // Build both stages from kit flops, so that synthesis places no inverter after the
+  // last stage. The first stage's inverted output turns the active-low pin into an
+  // active-high reset.
+  DFFHQNx1_ASAP7_75t_L u_stage1 (
+    .CLK (clk),
+    .D   (reset_n_in),
+    .QN  (stage1)
+  );
 
-  assign reset_out = stage2;
+  DFFHQx4_ASAP7_75t_L u_stage2 (
+    .CLK (clk),
+    .D   (stage1),
+    .Q   (reset_out)
+  );
 
 endmodule

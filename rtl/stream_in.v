@@ -5,6 +5,7 @@ module stream_in #(
 ) (
   input  wire                 clk,
   input  wire                 reset,
+  input  wire                 port_reset,
   input  wire                 scan_en,
 
   input  wire [255:0]         s_axis_tdata,
@@ -72,7 +73,7 @@ module stream_in #(
   reg [8:0]   w1_count;
   reg [7:0]   e_count;
 
-  assign s_axis_tready = ready & ~reset;
+  assign s_axis_tready = ready & ~port_reset;
 
   // Destinations open in the present state
   wire idle = ~cross_busy & ~fold_busy;
@@ -335,7 +336,7 @@ module stream_in #(
     endcase
   end
 
-  // Hold ready high through reset so that the port opens on the edge that ends it
+  // Hold ready high through reset, so that the port opens on the edge that ends it
   always @(posedge clk) begin
     if (reset)
       ready <= 1'b1;

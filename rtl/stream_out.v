@@ -3,6 +3,7 @@
 module stream_out (
   input  wire         clk,
   input  wire         reset,
+  input  wire         port_reset,
   input  wire         scan_en,
 
   input  wire         t_valid,
@@ -49,7 +50,7 @@ module stream_out (
   wire [2:0]   push_kind = fold_valid ? fold_kind : KIND_T;
   wire         push_last = fold_valid ? fold_last : t_last;
 
-  assign m_axis_tvalid = head_valid & ~reset;
+  assign m_axis_tvalid = head_valid & ~port_reset;
   assign m_axis_tdata = head_data;
   assign m_axis_tuser = head_kind;
   assign m_axis_tlast = head_last;

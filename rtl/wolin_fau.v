@@ -58,15 +58,29 @@ module wolin_fau #(
   assign scan_out = 16'd0;
 
   // Clocks and resets
-  wire core_reset;
+  wire core_reset_sync;
   wire lite_clock;
   wire lite_reset;
 
   reset_sync u_core_reset_sync (
     .clk        (clk),
     .reset_n_in (rst_n),
-    .reset_out  (core_reset)
+    .reset_out  (core_reset_sync)
   );
+
+  // Distribute the core reset from registers. core_reset_state drives the state of the
+  // core; the two copies gate the handshake outputs on the west and east edges, so that
+  // the gate is a short path from a register placed beside its ports. All three load on
+  // the same edge, so the outputs are gated exactly while the state is in reset.
+  reg core_reset_state;
+  reg core_reset_west;
+  reg core_reset_east;
+
+  always @(posedge clk) begin
+    core_reset_state <= core_reset_sync;
+    core_reset_west <= core_reset_sync;
+    core_reset_east <= core_reset_sync;
+  end
 
   clock_mux u_lite_clock_mux (
     .clk_functional (lite_clk),
@@ -121,7 +135,7 @@ module wolin_fau #(
     .s_axil_rready  (s_axil_rready),
     .irq            (irq),
     .clk            (clk),
-    .core_reset     (core_reset),
+    .core_reset     (core_reset_state),
     .start_cross    (start_cross),
     .start_fold     (start_fold),
     .r_value        (r_value),
@@ -314,7 +328,8 @@ module wolin_fau #(
     .TAG_WIDTH (TAG_WIDTH)
   ) u_stream_in (
     .clk                 (clk),
-    .reset               (core_reset),
+    .reset               (core_reset_state),
+    .port_reset          (core_reset_west),
     .scan_en             (scan_en),
     .s_axis_tdata        (s_axis_tdata),
     .s_axis_tuser        (s_axis_tuser),
@@ -371,7 +386,7 @@ module wolin_fau #(
     .TAG_WIDTH (TAG_WIDTH)
   ) u_walker (
     .clk                 (clk),
-    .reset               (core_reset),
+    .reset               (core_reset_state),
     .start               (start_cross),
     .entry_write_valid   (entry_write_valid),
     .entry_write_address (entry_write_address),
@@ -420,7 +435,7 @@ module wolin_fau #(
 
   bank_arbiter u_arbiter (
     .clk                   (clk),
-    .reset                 (core_reset),
+    .reset                 (core_reset_state),
     .scan_en               (scan_en),
     .write_valid           (stream_write_valid),
     .write_ready           (stream_write_ready),
@@ -494,7 +509,7 @@ module wolin_fau #(
     .TAG_WIDTH (TAG_WIDTH)
   ) u_dispatch (
     .clk                (clk),
-    .reset              (core_reset),
+    .reset              (core_reset_state),
     .scan_en            (scan_en),
     .walker_valid       (walker_valid),
     .walker_ready       (walker_ready),
@@ -541,7 +556,7 @@ module wolin_fau #(
         .TAG_WIDTH (TAG_WIDTH)
       ) u_lane (
         .clk        (clk),
-        .reset      (core_reset),
+        .reset      (core_reset_state),
         .scan_en    (scan_en),
         .in_valid   (lane_in_valid[lane]),
         .in_ready   (lane_in_ready[lane]),
@@ -570,7 +585,7 @@ module wolin_fau #(
 
   row_accumulator u_accumulator (
     .clk            (clk),
-    .reset          (core_reset),
+    .reset          (core_reset_state),
     .scan_en        (scan_en),
     .slot_allocate  (slot_allocate),
     .allocate_slot  (row_slot),
@@ -611,7 +626,7 @@ module wolin_fau #(
     .TAG_WIDTH (TAG_WIDTH)
   ) u_cross_term (
     .clk              (clk),
-    .reset            (core_reset),
+    .reset            (core_reset_state),
     .scan_en          (scan_en),
     .start            (start_cross),
     .u1_value         (u1_value),
@@ -656,7 +671,7 @@ module wolin_fau #(
 
   fold_unit u_fold (
     .clk          (clk),
-    .reset        (core_reset),
+    .reset        (core_reset_state),
     .scan_en      (scan_en),
     .start        (start_fold),
     .r_value      (r_value),
@@ -689,7 +704,8 @@ module wolin_fau #(
   // Output stream and commit port
   stream_out u_stream_out (
     .clk           (clk),
-    .reset         (core_reset),
+    .reset         (core_reset_state),
+    .port_reset    (core_reset_east),
     .scan_en       (scan_en),
     .t_valid       (t_valid),
     .t_ready       (t_ready),
@@ -711,7 +727,8 @@ module wolin_fau #(
 
   commit_port u_commit (
     .clk           (clk),
-    .reset         (core_reset),
+    .reset         (core_reset_state),
+    .port_reset    (core_reset_east),
     .scan_en       (scan_en),
     .start         (start_cross),
     .row_base      (row_base),
