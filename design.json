@@ -67,7 +67,8 @@
       "+test=reset_core",
       "+test=reset_lite",
       "+test=reset_both",
-      "+test=reset_done"
+      "+test=reset_done",
+      "+test=registers +test_mode=1"
     ],
     "timescale": "1ns/1ps"
   },

@@ -507,11 +507,16 @@ later.
 Resets
 ------
 
-Each reset is asserted and released through a two-stage synchronizer in its own domain,
-so it takes effect on the second rising edge of its clock after the pin falls and ends on
-the second after the pin rises. The synchronized reset clears the domain's state and
-holds every ready and valid output of that domain low. No transfer therefore completes
-while the logic behind it is in reset.
+Each reset is asserted and released through a two-stage synchronizer in its own domain.
+In the AXI4-Lite domain the synchronizer output clears the state and gates the ready and
+valid outputs directly, so the reset takes effect on the second rising edge of
+``lite_clk`` after the pin falls and ends on the second after the pin rises. The core
+domain, whose reset reaches about 16,000 flip-flops, distributes it through one more
+register stage, with separate low-load copies beside the west and east ports for the
+gating. The core reset therefore takes effect on the third rising edge of ``clk`` after
+the pin falls and ends on the third after it rises. In both domains the outputs are
+gated for exactly the cycles in which the state is held in reset, so no transfer
+completes while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -529,8 +534,9 @@ while the logic behind it is in reset.
      - every register to its reset value, any AXI4-Lite transfer in progress
      - a running pass, which ends normally and then sets its done flag
 
-The first transfer after a reset is accepted as soon as its ready rises, two edges after
-the pin rises.
+The first transfer after a reset is accepted as soon as its ready rises: on the fourth
+rising edge of ``clk`` after ``rst_n`` rises, and on the third rising edge of
+``lite_clk`` after ``lite_rst_n`` rises.
 
 A reset that meets a start or done event between the two clocks has these outcomes.
 

@@ -72,7 +72,8 @@ module wolin_fau_tb;
   localparam int PASS_FOLD = 2;
 
   // Edge after a reset pin rises on which a held transfer completes, the first being edge 1
-  localparam int FIRST_TRANSFER_EDGE = 3;
+  localparam int CORE_FIRST_TRANSFER_EDGE = 4;
+  localparam int LITE_FIRST_TRANSFER_EDGE = 3;
 
   localparam int ROWS = 128;
   localparam int ELEMENTS = 256;
@@ -81,6 +82,10 @@ module wolin_fau_tb;
   // Ports
   logic clk;
   logic lite_clk;
+  // In a test-mode run the block takes its AXI4-Lite clock from clk, so the port is held
+  // low and the bench's own AXI4-Lite clock follows clk
+  int test_mode_run = 0;
+  wire lite_clk_port = (test_mode_run != 0) ? 1'b0 : lite_clk;
   logic rst_n;
   logic lite_rst_n;
   logic [255:0] s_axis_tdata;
@@ -119,10 +124,10 @@ module wolin_fau_tb;
 
   wolin_fau dut (
     .clk(clk),
-    .lite_clk(lite_clk),
+    .lite_clk(lite_clk_port),
     .rst_n(rst_n),
     .lite_rst_n(lite_rst_n),
-    .test_mode(1'b0),
+    .test_mode(test_mode_run != 0),
     .scan_en(1'b0),
     .scan_in(16'd0),
     .scan_out(scan_out),
@@ -244,6 +249,7 @@ module wolin_fau_tb;
     int high_ps;
     int low_ps;
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test_mode=%d", test_mode_run));
     high_ps = int'(period_ns * 500.0);
     low_ps = int'(period_ns * 1000.0) - high_ps;
     clk = 1'b0;
@@ -251,10 +257,12 @@ module wolin_fau_tb;
     forever begin
       #(low_ps / 1000.0);
       clk = 1'b1;
-      lite_clk = ~lite_clk;
+      lite_clk = (test_mode_run != 0) ? 1'b1 : ~lite_clk;
       cycle = cycle + 1;
       #(high_ps / 1000.0);
       clk = 1'b0;
+      if (test_mode_run != 0)
+        lite_clk = 1'b0;
     end
   end
 
@@ -267,6 +275,8 @@ module wolin_fau_tb;
   // Reset synchronizers as the specification states them, 1 while out of reset
   logic core_sync1 = 1'b1;
   logic core_sync2 = 1'b1;
+  // The core distributes its synchronized reset through one more register stage
+  logic core_sync3 = 1'b1;
   logic lite_sync1 = 1'b1;
   logic lite_sync2 = 1'b1;
   logic core_checked = 1'b0;
@@ -462,7 +472,7 @@ module wolin_fau_tb;
 
   always @(posedge clk) begin
     // Check the reset gating and unknown control outputs
-    if (!core_sync2) begin
+    if (!core_sync3) begin
       if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0 || commit_valid !== 1'b0)
         fail($sformatf("core handshake output high in reset: s_axis_tready %b m_axis_tvalid %b commit_valid %b",
                        s_axis_tready, m_axis_tvalid, commit_valid));
@@ -475,29 +485,30 @@ module wolin_fau_tb;
                     s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser, commit_valid));
 
     // Check that a valid output holds until taken
-    if (previous_out_pending && core_sync2 && core_checked)
+    if (previous_out_pending && core_sync3 && core_checked)
       assert (m_axis_tvalid && {m_axis_tuser, m_axis_tlast, m_axis_tdata} == previous_out)
         else protocol_error("m_axis beat changed or dropped before tready");
-    if (previous_commit_pending && core_sync2 && core_checked)
+    if (previous_commit_pending && core_sync3 && core_checked)
       assert (commit_valid && {commit_index, commit_scalar} == previous_commit)
         else protocol_error("commit changed or dropped before commit_ready");
 
     // Score the transfers of this edge, judging none before reset has acted
-    if (s_axis_tvalid && s_axis_tready && core_sync2 && core_checked)
+    if (s_axis_tvalid && s_axis_tready && core_sync3 && core_checked)
       accept_beat(s_axis_tuser, s_axis_tdata);
-    if (m_axis_tvalid && m_axis_tready && core_sync2 && core_checked)
+    if (m_axis_tvalid && m_axis_tready && core_sync3 && core_checked)
       take_output();
-    if (commit_valid && commit_ready && core_sync2 && core_checked)
+    if (commit_valid && commit_ready && core_sync3 && core_checked)
       take_commit();
 
     previous_out_pending <= m_axis_tvalid && !m_axis_tready;
     previous_out <= {m_axis_tuser, m_axis_tlast, m_axis_tdata};
     previous_commit_pending <= commit_valid && !commit_ready;
     previous_commit <= {commit_index, commit_scalar};
-    if (!core_sync2)
+    if (!core_sync3)
       core_checked <= 1'b1;
     core_sync1 <= rst_n;
     core_sync2 <= core_sync1;
+    core_sync3 <= core_sync2;
   end
 
   // Lite domain monitor
@@ -919,9 +930,9 @@ module wolin_fau_tb;
       @(posedge clk);
     wait_accepted(mark, "first beat after core reset");
     mark_watch = -1;
-    if (mark_cycle != core_release_edge + FIRST_TRANSFER_EDGE - 1)
+    if (mark_cycle != core_release_edge + CORE_FIRST_TRANSFER_EDGE - 1)
       fail($sformatf("first beat after core reset taken on edge %0d after release, expected edge %0d",
-                     mark_cycle - core_release_edge + 1, FIRST_TRANSFER_EDGE));
+                     mark_cycle - core_release_edge + 1, CORE_FIRST_TRANSFER_EDGE));
   endtask
 
   // Hold a read address across a lite reset and check it is taken on the third lite edge after release
@@ -935,9 +946,9 @@ module wolin_fau_tb;
       @(posedge clk);
     do lite_tick(); while (s_axil_arready !== 1'b1 && cycle < lite_release_edge + 40);
     taken = cycle + 1;
-    if (taken != lite_release_edge + 2 * (FIRST_TRANSFER_EDGE - 1))
+    if (taken != lite_release_edge + 2 * (LITE_FIRST_TRANSFER_EDGE - 1))
       fail($sformatf("first read after lite reset taken on lite edge %0d after release, expected edge %0d",
-                     (taken - lite_release_edge) / 2 + 1, FIRST_TRANSFER_EDGE));
+                     (taken - lite_release_edge) / 2 + 1, LITE_FIRST_TRANSFER_EDGE));
     lite_after_edge();
     s_axil_arvalid = 1'b0;
     s_axil_rready = 1'b1;
@@ -1604,7 +1615,7 @@ module wolin_fau_tb;
     commit_random ^= seed * 32'hC2B2AE35;
     for (int k = 0; k < 4; k++)
       void'(next_random());
-    note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns));
+    note($sformatf("test %s, seed %0d, clk period %0.3f ns, test mode %0d", test_name, seed, period_ns, test_mode_run));
 
     // Load the cases
     $readmemh("tests/cases/workload_0.hex", store, 0 * CASE_WORDS, 1 * CASE_WORDS - 1);
