@@ -88,9 +88,20 @@ set_output_delay {*}$lite -max 380 [get_ports irq]
 set_output_delay {*}$lite -min 0 [get_ports irq]
 
 # Scan ports, at the functional budget, which is tighter than the tester's
-set scan_in [get_ports {scan_in* scan_en}]
+set scan_in [get_ports {scan_in*}]
 set_input_delay {*}$core -max 380 $scan_in
 set_input_delay {*}$core -min 0 $scan_in
+
+# Scan enable
+# scan_en changes only in test mode, where the shift clock has a 10 ns period and the
+# tester's 3 ns budget; the functional sign-off mode holds it at 0. Time it here over ten
+# core periods from the same 3 ns, which leaves 6.4 ns against the shift mode's 7 ns,
+# so that the flow repairs its fan-out tree to the shift budget and not to the core
+# period. Hold stays on the launching edge.
+set_input_delay {*}$core -max 3000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
+set_multicycle_path -setup 10 -from [get_ports scan_en]
+set_multicycle_path -hold 9 -from [get_ports scan_en]
 set_output_delay {*}$core -max 380 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
