@@ -18,7 +18,7 @@ module montgomery_lane #(
 );
 
   // Rising edges from acceptance into an idle lane to the first edge that sees out_valid
-  localparam LATENCY = 97;
+  localparam LATENCY = 99;
 
   // Modulus and its limbs that take a multiplier issue
   localparam [255:0] MODULUS = 256'h40000000000000000000000000000000224698fc0994a8dd8c46eb2100000001;
@@ -60,6 +60,10 @@ module montgomery_lane #(
   reg [2:0] stage2_word;
   reg       stage2_first;
   reg       stage2_last;
+  reg [1:0] stage3_kind;
+  reg [2:0] stage3_word;
+  reg       stage3_first;
+  reg       stage3_last;
 
   // Decoded event of the product that leaves the multiplier
   // The data selects are held twice, one copy for each half word, to halve their fanout.
@@ -168,6 +172,8 @@ module montgomery_lane #(
   end
 
   // Step through blocks of eleven issues, one block a row
+  // A lead from idle issues the first a0 * b0 five cycles ahead of slot 0, the multiplier latency
+  // of four and the accumulate, so that m of row 0 is written before its m * q1 issue.
   always @(posedge clk) begin
     if (reset) begin
       running <= 1'b0;
@@ -176,7 +182,7 @@ module montgomery_lane #(
     end else if (advance) begin
       if (start_lead) begin
         leading <= 1'b1;
-        slot <= 4'd8;
+        slot <= 4'd7;
       end else if (leading) begin
         slot <= slot + 4'd1;
         if (block_end) begin
@@ -273,9 +279,11 @@ module montgomery_lane #(
     if (reset) begin
       stage1_kind <= KIND_NONE;
       stage2_kind <= KIND_NONE;
+      stage3_kind <= KIND_NONE;
     end else if (advance) begin
       stage1_kind <= issue_kind;
       stage2_kind <= stage1_kind;
+      stage3_kind <= stage2_kind;
     end
   end
 
@@ -287,25 +295,28 @@ module montgomery_lane #(
       stage2_word <= stage1_word;
       stage2_first <= stage1_first;
       stage2_last <= stage1_last;
+      stage3_word <= stage2_word;
+      stage3_first <= stage2_first;
+      stage3_last <= stage2_last;
     end
   end
 
   // Decode the next event a cycle ahead, so that the accumulate sees only registered selects
-  wire next_m = stage2_kind == KIND_M;
-  wire next_mq = stage2_kind == KIND_MQ;
-  wire next_ab = stage2_kind == KIND_AB;
-  wire next_low_word = stage2_word <= 3'd3;
-  wire next_top_word = stage2_word == 3'd7;
-  wire next_word1 = stage2_word == 3'd1;
+  wire next_m = stage3_kind == KIND_M;
+  wire next_mq = stage3_kind == KIND_MQ;
+  wire next_ab = stage3_kind == KIND_AB;
+  wire next_low_word = stage3_word <= 3'd3;
+  wire next_top_word = stage3_word == 3'd7;
+  wire next_word1 = stage3_word == 3'd1;
   wire next_low_ab = next_ab & next_low_word;
-  wire [2:0] next_read_index = next_m ? 3'd0 : stage2_word;
+  wire [2:0] next_read_index = next_m ? 3'd0 : stage3_word;
   wire [5:0] next_word_match;
 
   genvar position;
 
   generate
     for (position = 0; position < 6; position = position + 1) begin : gen_word_match
-      assign next_word_match[position] = stage2_word == position + 1;
+      assign next_word_match[position] = stage3_word == position + 1;
     end
   endgenerate
 
@@ -323,14 +334,14 @@ module montgomery_lane #(
       write_carry <= next_mq | next_ab & ~next_top_word;
       write_word <= {6{next_ab}} & next_word_match;
       write_top <= next_ab & next_top_word;
-      final_event <= next_ab & next_top_word & stage2_last;
+      final_event <= next_ab & next_top_word & stage3_last;
     end
   end
 
   always @(posedge clk) begin
     if (advance) begin
       select_partial <= {2{next_low_ab}};
-      select_t <= {2{{8{~next_low_ab & ~stage2_first}} & (8'd1 << next_read_index)}};
+      select_t <= {2{{8{~next_low_ab & ~stage3_first}} & (8'd1 << next_read_index)}};
       low_ones <= {2{next_m}};
       low_word0 <= {2{next_mq & next_word1}};
       low_carry <= {2{~next_m & ~(next_mq & next_word1) & ~next_low_ab}};
@@ -359,8 +370,53 @@ module montgomery_lane #(
 
   // Add one product into the running sum
   // The carry never exceeds 2^32 + q1 for this modulus, so 33 bits hold it and the sum
-  // never reaches 2^65.
-  wire [64:0] total = {33'd0, base} + {1'd0, product} + {32'd0, low_addend} + high_addend;
+  // never reaches 2^65. The compression below drops its carries out of bit 64 for that reason.
+
+  // Compress the four addends to two, base last
+  wire [64:0] product_term = {1'd0, product};
+  wire [64:0] low_term = {32'd0, low_addend};
+  wire [64:0] base_term = {33'd0, base};
+  wire [64:0] first_sum = product_term ^ low_term ^ high_addend;
+  wire [64:0] first_majority = product_term & low_term | product_term & high_addend | low_term & high_addend;
+  wire [64:0] first_carry = {first_majority[63:0], 1'b0};
+  wire [64:0] second_sum = first_sum ^ first_carry ^ base_term;
+  wire [64:0] second_majority = first_sum & first_carry | first_sum & base_term | first_carry & base_term;
+  wire [64:0] second_carry = {second_majority[63:0], 1'b0};
+
+  // Add the two words with a Sklansky prefix tree
+  // The tree is written out because synthesis built a slower adder here than placement could close.
+  localparam PREFIX_LEVELS = 7;
+
+  wire [65 * (PREFIX_LEVELS + 1) - 1:0] group_generate;
+  wire [65 * (PREFIX_LEVELS + 1) - 1:0] group_propagate;
+  wire [64:0] half_sum = second_sum ^ second_carry;
+
+  assign group_generate[64:0] = second_sum & second_carry;
+  assign group_propagate[64:0] = half_sum;
+
+  genvar prefix_level;
+  genvar bit_index;
+
+  generate
+    for (prefix_level = 0; prefix_level < PREFIX_LEVELS; prefix_level = prefix_level + 1) begin : gen_prefix
+      for (bit_index = 0; bit_index < 65; bit_index = bit_index + 1) begin : gen_bit
+        localparam HERE = 65 * prefix_level + bit_index;
+        localparam NEXT = HERE + 65;
+        localparam SOURCE = 65 * prefix_level + ((bit_index >> prefix_level) << prefix_level) - 1;
+
+        if ((bit_index >> prefix_level) % 2 == 1) begin : gen_merge
+          assign group_generate[NEXT] = group_generate[HERE] | group_propagate[HERE] & group_generate[SOURCE];
+          assign group_propagate[NEXT] = group_propagate[HERE] & group_propagate[SOURCE];
+        end else begin : gen_keep
+          assign group_generate[NEXT] = group_generate[HERE];
+          assign group_propagate[NEXT] = group_propagate[HERE];
+        end
+      end
+    end
+  endgenerate
+
+  wire [64:0] carries = group_generate[65 * PREFIX_LEVELS +: 65];
+  wire [64:0] total = half_sum ^ {carries[63:0], 1'b0};
 
   // Keep m and the carry out of word 0
   // With q0 = 1 and -1/q = 0xFFFFFFFF mod 2^32, adding 0xFFFFFFFF gives the carry out of

@@ -10,7 +10,7 @@ module montgomery_lane_tb;
   localparam [255:0] R_INVERSE = 256'h1f7a89dd176479535790be58c050df13c68de1279dc601eb6119a3dd8e1a6f7f;
 
   localparam integer TAG_WIDTH = 8;
-  localparam integer EXPECTED_LATENCY = 97;
+  localparam integer EXPECTED_LATENCY = 99;
   localparam integer EXPECTED_RESTART = 88;
   localparam integer RANDOM_PRODUCTS = 3000;
   localparam integer WATCHDOG_CYCLES = 5000;
