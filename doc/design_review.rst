@@ -3,14 +3,17 @@ Wolin-FAU design review
 
 The plan was reviewed against the requirements before any design work, by working
 concrete cases through it and recomputing its budgets. A second review followed the
-changes to the lane, the resets and the modes. Every finding below was fixed in the
-plan and is carried by the specification, except where the fix column says otherwise.
-The last column names the bench run, sign-off check or run record that covers it. Bench
-runs are named by their plusargs, as in ``test=workload``.
+changes to the lane, the resets and the modes. Rows 17 to 19 were found later, in
+synthesis and placement. Every finding below was fixed and is carried by the
+specification, except where the fix column says otherwise.
+
+The last column names the bench run, sign-off check or make target that covers the
+case. Bench runs are named by their plusargs, as in ``test=workload``. Where the check
+has not been run on the present design, the row says which run is to cover it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 8 30 24
+   :widths: 4 32 8 30 26
 
    * - #
      - failing case
@@ -21,79 +24,94 @@ runs are named by their plusargs, as in ``test=workload``.
      - Row 0 has products and row 1 only unit entries. Row 1's sums finish first, so T[1] leaves before T[0], the host returns T in arrival order, and the fold forms E'[0] from T[1].
      - high
      - T leaves both ports strictly in row order and returns in row order.
-     - ``test=row_order``, and the row order assertion in every run
+     - ``test=order`` (rows that finish out of order), and the row order assertion in every run
    * - 2
      - r is hashed from the commitment to T over every row, so with two windows a slice the second window's load overwrites W1, W2 and E before r exists. Commit indices 0 to 127 repeat in every window.
      - high
      - Two passes started by the host, the fold reloading W1, E, W2 and T. A ROW_BASE register, and commit index = ROW_BASE + i.
-     - ``test=workload`` (windows with distinct row bases), and the commit index assertion in every run
+     - ``test=workload`` (three windows with distinct row bases), and the commit index assertion in every run
    * - 3
      - ``rst_n`` falls while ``s_axis_tvalid`` and ``s_axis_tready`` are high. The registered ``tready`` still takes the beat at the next edge, and the beat is lost.
      - high
      - Every ready and valid output is also gated by its domain's reset (see 14).
-     - ``test=reset_core``, ``test=reset_lite``, ``test=reset_both``
+     - ``test=reset_core``, ``test=reset_lite``, ``test=reset_both``, ``test=reset_done``
    * - 4
      - r is held in the AXI4-Lite domain. A lite reset mid-fold zeroes it and later products use r = 0, and a host rewrite of r mid-fold mixes old and new words.
      - high
      - r, u1, the row base and the pass command are copied into core registers at pass start. Writes to them during a pass answer SLVERR with no effect. A lite reset alone leaves a running pass intact.
-     - ``test=reset_lite`` (results exact after a lite reset mid-fold), ``test=registers``
+     - ``test=reset_lite`` (results exact after a lite reset mid-fold), ``test=registers`` (writes refused during both passes)
    * - 5
      - 3,052 SRAM inputs each need 50 ps of hold. With macro clocks balanced to the registers or behind them, each needs 3 to 5 buffers at FF, 9,000 to 15,000 cells against about 7,000 for all repair and clock buffers.
      - high
-     - Each macro's clock pin is hung on the register tree about 40 ps ahead of its drivers. HB delay cells are allowed. LANES is set from the first placed cell count.
-     - the first clock tree run in runs/, with the hold buffer and placed cell counts
+     - Each macro's clock pin is hung on the register tree 40 ps ahead of its drivers. HB delay cells are allowed. LANES is set from the first placed cell count.
+     - to be covered by the first clock tree run (``make cts`` for the hold buffer count, ``make clock-report``), with the placed cell count from ``make place``
    * - 6
      - 136 / 3 = 45.3 cycles a product already exceeds 45, and load gaps and pass tails add more. Measured over one fold, the figure passes while the slice never sustains it.
      - medium
      - The figure spans several windows back to back, both passes each, with a goal of at most 45. The lane is made faster (see 16).
-     - ``test=workload``, goal ``bench_product_cycles``
+     - ``test=workload``, goal ``bench_product_cycles``, which reads 45.05 at LANES = 2 and is a listed miss
    * - 7
      - Six fold results are committed and ``m_axis_tready`` stays low for 300 cycles. A two-entry skid buffer overflows and results are lost.
      - medium
-     - A lane holds its result, and the dispatch issues a product only against its destination's credits.
-     - ``test=backpressure``
+     - A lane holds its result, and the dispatch issues a product only against space reserved at its destination.
+     - ``test=backpressure`` with ``seed=1`` and ``seed=2`` (each output stalled for 400 cycles, both for 300)
    * - 8
      - The fakeram Liberty files carry about 3 mW a macro of their own. Adding 2.0 and 1.2 mW on top gives 63 mW of SRAM power instead of 24.4 mW.
      - medium
      - Power and drop use a run-time copy of those files with the power groups removed. ``macro_power_mw`` must read 24.4 mW.
-     - sign-off power check, ``macro_power_mw`` in runs/
+     - to be covered by the sign-off power check (``macro_power_mw``) on the routed layout
    * - 9
      - With ``scan_en`` held at 1, ASAP7 clock gates pass no edge in the timer, so the flow repairs no shift hold on gated registers and sign-off then finds it.
      - medium
-     - The flow's constraints leave ``scan_en`` and ``test_mode`` free. Only the sign-off constraints of each mode set them.
-     - sign-off hold slack in shift mode at FF
+     - The flow constraints leave ``scan_en`` and ``test_mode`` free. Only the sign-off constraints of each mode set them.
+     - to be covered by the sign-off slack check in shift mode at FF (``make signoff-route``)
    * - 10
      - A 16 um M9 pad exceeds the deck's 2 um width limit, joins the VDD and VSS straps, and pads at y = 117 to 133 um reach 5 um into the keep-out at H = 192 um.
      - medium
      - No pad is drawn. The feed points are the own-rail M9 strap segments inside each 16 um footprint, clipped at the keep-out edge.
-     - sign-off drc, lvs and ir, and the bump map
+     - the bump map written by ``make floorplan``, and to be covered by the sign-off drc, lvs and ir checks
    * - 11
      - Sign-off's ``utilisation_pct`` divides by the whole core and reads about 49% for the planned outline.
      - medium
      - None. The keep-out can hold no cells, so the specification's utilization is taken over the core less the keep-out, and the project measures it with its own check.
-     - ``make check-floorplan``, with its test on a bad layout
+     - ``make check-floorplan`` (53.5% at the first placement at LANES = 3), and ``make test-check-floorplan``
    * - 12
      - Shift sign-off with ``scan_en`` = 1 stops the clock at every clock gate, so every register behind one is unclocked, and capture is timed in neither mode.
      - high
-     - The shift constraints set only ``test_mode`` = 1 and leave ``scan_en`` free, which times shift and capture at the shift clock. The constrained check fails on an unclocked register.
-     - sign-off constrained and slack checks in shift mode, ``make early`` in CI
+     - The shift constraints set only ``test_mode`` = 1 and leave ``scan_en`` free, which times shift and capture at the shift clock. With ``scan_en`` held at 1, 8,183 endpoints of the synthesized netlist lose their clock.
+     - the sign-off constrained check in both modes, and ``make early`` in CI
    * - 13
      - The next window's vectors can overwrite banks that the running pass still reads.
      - high
      - ``stream_in`` holds ``s_axis_tready`` low for a beat whose destination is closed (interface, Input stream).
-     - ``test=destinations``
+     - ``test=order`` (the next window's vectors held during the walk, a third entry chunk held while both buffers are full)
    * - 14
      - An asynchronously asserted reset reaches synchronous data inputs and running neighbours in the middle of a cycle.
      - high
-     - Both resets are asserted and released through two-stage synchronizers. The synchronized reset clears the state and gates the ready and valid outputs. The minimum lengths are derived from the synchronizers and from what each reset clears.
-     - ``test=reset_core``, ``test=reset_lite``, ``test=reset_both`` at the minimum lengths, the random start run, sign-off crossings
+     - Both resets are asserted and released through two-stage synchronizers. The synchronized reset clears the state and gates the ready and valid outputs. The minimum lengths are derived from the synchronizers and from the control logic.
+     - ``test=reset_core``, ``test=reset_lite``, ``test=reset_both``, ``test=reset_done`` at the minimum lengths, ``test=reset_both`` from a random start state in the simulator, the four-state ``test=xcheck``, and the sign-off crossings check
    * - 15
      - After gaps in the input, W' and E' can leave out of index order.
      - high
-     - Products retire in issue order, by round-robin issue and retire over lanes of one fixed latency.
-     - ``test=fold_gaps``
+     - Products retire in issue order, with lanes used strictly in turn and one retire register.
+     - ``test=order`` (gaps in W2), ``test=backpressure`` (W2 and T interleaved)
    * - 16
      - A 135-cycle lane cannot meet 45 cycles a product once load gaps are counted (46.4 at the plan's workload).
      - medium
-     - The lane uses m = −t0 and skips the multiplier issues for the modulus limbs equal to 0 or 1, with q7 = 2^30 as a shift. That takes about 88 issues, and the restart interval is held to at most 128 cycles.
-     - the lane's unit bench (cycles per product), ``test=workload``
+     - The lane uses m = −t0 and skips the multiplier issues for the modulus limbs equal to 0 or 1, with q7 = 2^30 as a shift. A product takes 88 issues, and the restart interval is held to at most 128 cycles.
+     - ``montgomery_lane_tb`` (restart interval 88 cycles, latency 99), ``test=workload``
+   * - 17
+     - The core reset synchronizer drove about 16,000 loads directly, which put −57 ps on the ``m_axis_tvalid`` path after placement.
+     - medium
+     - The synchronizer output loads ``core_reset_state`` for the core and two low-load copies that gate the west and east handshakes. The core reset now takes effect and ends one edge later, and the first transfer completes on the 4th edge after ``rst_n`` rises (interface, Resets).
+     - ``test=reset_core``, ``test=reset_both``, ``test=reset_done`` (first transfer on the 4th edge), and to be covered by the sign-off slack check (``make signoff-route``)
+   * - 18
+     - The first placements missed setup by 90 ps at LANES = 3 and 99.6 ps at LANES = 2.
+     - high
+     - The modular adder was rebalanced into two stages, which doubled its registers, and the word multiplier gained a register stage. The throughput figure moved from 45.01 to 45.05.
+     - ``montgomery_lane_tb``, ``modular_adder_tb``, ``test=workload``, and to be covered by the sign-off slack check (``make signoff-route``)
+   * - 19
+     - The flow timed ``scan_en`` at the functional 380 ps budget into every scan and SRAM enable pin, which made it the worst start point into the macros, although the functional mode holds it at 0 and the shift mode times it at 10 ns.
+     - low
+     - The flow constraints time ``scan_en`` from a 3 ns input delay with a multicycle setup of 10 and hold of 9 core periods, which leaves 6.4 ns against the shift mode's 7 ns.
+     - to be covered by the sign-off slack check in shift mode (``make signoff-route``)

@@ -2,55 +2,53 @@ Wolin-FAU integration notes
 ===========================
 
 Wolin-FAU is a flat ASAP7 block, top module ``wolin_fau``, that you place 16 times in
-the accelerator beside the MSM engines. Each copy is a 3:2 rectangle with its own
-power grid on M8 and M9, fed only from the package bumps above it, and a north-east
-corner left empty for the chip's process monitor. Its ports, registers, stream formats
-and reset behaviour are given in the *Wolin-FAU interface*. This page gives what you
-need to place, clock, power and test the block.
+the accelerator beside the MSM engines. Each copy is a 307.8 × 205.2 um rectangle with
+its own power grid on M8 and M9, fed only from the package bumps above it, and a
+north-east corner left empty for the chip's process monitor. Its ports, registers,
+stream formats and reset behaviour are given in the *Wolin-FAU interface*. This page
+gives what you need to place, clock, power and test the block.
 
 Figures that depend on the final layout are marked "to be measured", with the make
-target that produces them.
+target or command that produces them.
 
 Views
 -----
 
-Every view is built from a clean checkout by make. None of them is committed.
+Every view is built from a clean checkout. None of them is committed. The flow's
+results folder is ``build/flow/results/asap7/wolin_fau/base``.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-     - make target
+     - made by
    * - layout
-     - ``build/views/wolin_fau.gds``
-     - ``make views``
-   * - abstract
-     - ``build/views/wolin_fau.lef``
-     - ``make views``
-   * - timing, one file per corner
-     - ``build/views/wolin_fau_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - ``make views``
-   * - final netlist
-     - ``build/views/wolin_fau.v``
-     - ``make views``
-   * - parasitics, one file per corner
-     - ``build/views/wolin_fau_ss.spef``, ``_tt.spef``, ``_ff.spef``
-     - ``make views``
-   * - constraints, one file per mode
-     - ``build/views/wolin_fau_func.sdc``, ``wolin_fau_shift.sdc``
-     - ``make views``
+     - ``6_final.gds`` in the flow's results folder
+     - ``make finish``
+   * - placed and routed design
+     - ``6_final.def`` in the flow's results folder
+     - ``make finish``
    * - bump map and feed points
-     - ``build/views/wolin_fau_bumps.csv``
-     - ``make views``
+     - ``bump_map.csv`` and ``bump_sources.toml`` in the flow's results folder
+     - ``make floorplan``
+   * - scan chain order
+     - ``scan_chains.txt`` in the flow's results folder
+     - ``make global-place``
+   * - constraints, one file per mode
+     - ``constraints/func.sdc``, ``constraints/shift.sdc``
+     - committed sources
+   * - abstract, timing views per corner, parasitics per corner
+     - none yet
+     - no make target yet
 
-Each Liberty view is written in a session with only its own corner loaded, from the
-functional constraints without port driving cells. A view written with several corners
-loaded, or with the driving cell counted into every arc, would show hold at your level
-better than it is.
+When the timing views are written, each Liberty view must come from a session with
+only its own corner loaded, from the functional constraints without port driving
+cells. A view written with several corners loaded, or with the driving cell counted
+into every arc, would show hold at your level better than it is.
 
-The Liberty views model the SRAMs with the platform's typical-only fakeram views, so
-their clock-to-output and setup figures at SS and FF are estimates.
+The block models the SRAMs with the platform's typical-only fakeram views, so their
+clock-to-output and setup figures at SS and FF are estimates.
 
 Clocks
 ------
@@ -66,28 +64,43 @@ Clocks
      - the core clock, and the 10 ns scan shift clock in test mode
    * - ``lite_clk``
      - 1,886 ps (530 MHz)
-     - ``clk`` divided by two, with its rising edges coinciding with every other rising edge of ``clk`` at the block's ports
+     - ``clk`` divided by two, high for the first 943 ps, with its rising edges coinciding with every other rising edge of ``clk`` at the block's ports
    * - ``test_mode``
      - static
      - 0 in functional operation, 1 for scan
 
 ``clk`` and ``lite_clk`` are synchronous, and the block times the paths between them
-with no synchronizer. The block's own lite clock tree has the same insertion delay as its
-core tree, so you must keep the two aligned at the ports, not only at the divider. In
-test mode the block moves its AXI4-Lite domain onto ``clk`` internally, and
-``lite_clk`` may stop.
+with no synchronizer. The block's own lite clock tree has the same insertion delay as
+its core tree, so you must keep the two aligned at the ports, not only at the divider.
+In test mode the block moves its AXI4-Lite domain onto ``clk`` internally, and you can
+hold ``lite_clk`` low.
 
 The insertion delay of each tree, which you need to balance the chip's clock to the
-block, is to be measured (``make signoff``, figure ``clock_latency_ns``).
+block, is to be measured (``make clock-report``).
 
 Resets
 ------
 
 Both resets are active low and may be asserted and released at any time. The block
-synchronizes each in its own domain through two stages, so a reset takes effect on the
-second rising edge after the pin falls and ends on the second after it rises. The first
-transfer after a reset can complete as soon as its ready rises, two edges after the pin
-rises.
+synchronizes each in its own domain through two stages. The core domain adds one
+register stage to distribute its reset, so it reacts one edge later than the
+AXI4-Lite domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rising edge
+     - ``rst_n`` (``clk``)
+     - ``lite_rst_n`` (``lite_clk``)
+   * - on which the reset takes effect, after the pin falls
+     - 3rd
+     - 2nd
+   * - on which the reset ends, after the pin rises
+     - 3rd
+     - 2nd
+   * - on which the first transfer can complete, after the pin rises
+     - 4th
+     - 3rd
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +117,7 @@ rises.
 
 Every ready and valid output of a domain is held low while that domain is in reset.
 ``m_axis_tvalid`` and ``commit_valid`` can therefore fall without a transfer when
-``rst_n`` is asserted, and the receivers on the stream and on the MSM engine side must
+``rst_n`` takes effect, and the receivers on the stream and on the MSM engine side must
 accept a beat that is withdrawn this way.
 
 Hold both resets released during scan. The reset synchronizers are not on the chains,
@@ -162,69 +175,104 @@ input and a 10 fF load on each output.
 
 The derivation of these budgets is in the *Wolin-FAU specification*, section Timing.
 The spread of clock arrival at the block's port registers is to be measured (``make
-signoff``, figure ``port_skew_ns``).
+clock-report``).
 
 Pins and outline
 ----------------
 
-The outline is planned at 287 × 192 um and is fixed at RTL freeze from the first
-placement. The final outline is to be measured (``make floorplan``, in the floorplan
-report). Pins are on M4 along the west and east edges and on M5 along the south edge.
-The north edge has no pins.
+The outline is 307.8 × 205.2 um, with the origin at its south-west corner. Pins are on
+M4 and M6 along the west and east edges and on M5 and M7 along the south edge. The
+north edge has no pins.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
+     - span (um)
      - ports
      - pins
    * - west
+     - y = 46.8 to 158.4
      - ``s_axis_*``
      - 262
    * - east, below the keep-out
+     - y = 0 to 136.62
      - ``m_axis_*``, ``commit_*``
      - 552
    * - south
-     - ``s_axil_*``, ``scan_in``, ``scan_out``, ``scan_en``, ``clk``, ``lite_clk``, ``rst_n``, ``lite_rst_n``, ``test_mode``, ``irq``
-     - 145
+     - x = 149.75 to 169.75
+     - ``clk``, ``lite_clk``
+     - 2
+   * - south
+     - x = 256.25 to 307.8
+     - ``s_axil_*``, ``scan_in``, ``scan_out``, ``scan_en``, ``rst_n``, ``lite_rst_n``, ``test_mode``, ``irq``
+     - 143
 
 Place the memory staging buffer's stream toward the west edge, and the MSM engine and
-the output stream's receiver toward the east edge, below the keep-out.
+the output stream's receiver toward the east edge, below the keep-out. Bring the clocks
+to the middle of the south edge and the control bus to its east end.
 
 Keep-out and process monitor
 ----------------------------
 
-The north-east corner, a quarter of the width by a third of the height (72 × 64 um on
-the planned outline), is reserved for the chip's process monitor. The block puts no
-cell, macro, signal wire or power metal there, so you can place the monitor and route
-to it from outside the block. Bump sites whose centres fall in the corner belong to the
-monitor and do not feed the block.
+The north-east corner from (230.85, 136.62) to (307.8, 205.2) um, 76.95 × 68.58 um, is
+reserved for the chip's process monitor. The block puts no cell, macro, signal wire or
+power metal there, so you can place the monitor and route to it from outside the
+block. The bump site at (275, 175) falls in the corner and belongs to the monitor.
 
 Power and bumps
 ---------------
 
 VDD and VSS bumps on a 50 um grid are the block's only supply. The grid is aligned to
 the outline's south-west corner, with bump centres at 25 um, 75 um and so on in both
-directions, and the two rails alternate in a checkerboard. Each bump has a 16 um square
-footprint above M9. The block draws no pad. Its feed points are the segments of its own
-rail's M9 straps inside the footprint, clipped at the keep-out edge. Your bump and
-package design must connect each bump to exactly those straps.
+directions, and the two rails alternate in a checkerboard that starts with VDD at
+(25, 25). Each bump has a 16 um square footprint above M9. The block draws no pad. Its
+feed points are the segments of its own rail's M9 straps inside the footprint, clipped
+at the keep-out edge. Your bump and package design must connect each bump to exactly
+those straps.
 
-On the planned outline the grid has 6 columns and 4 rows. The two sites at (225, 175)
-and (275, 175) fall in the keep-out, which leaves 11 bumps for each rail. Which rail
-takes the south-west site, and the final map, are to be measured (``make views``, in the
-bump map).
+The grid has 6 columns (x = 25 to 275 um) and 4 rows (y = 25 to 175 um). Without the
+site in the keep-out that leaves 23 bumps, 11 VDD and 12 VSS. Every footprint holds one
+whole M9 strap of each rail, centred 3.125 um either side of the bump centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width
+     - VDD and VSS pair pitch
+   * - M5
+     - vertical
+     - 0.12 um
+     - 6.48 um
+   * - M6
+     - horizontal
+     - 0.288 um
+     - 12.96 um
+   * - M7
+     - vertical
+     - 0.288 um
+     - 12.5 um
+   * - M8
+     - horizontal
+     - 1.8 um
+     - 12.5 um
+   * - M9
+     - vertical
+     - 1.8 um
+     - 12.5 um
 
 The block's grid is sized so that the static drop, from the bumps down, stays within 3%
 of the supply on each rail (19 mV) at 1.25 times the power of the sustained workload.
 The drop from the package to the bumps is not in this figure. The block's power and its
-worst drop per rail are to be measured (``make signoff``, figures ``power_mw`` and
-``ir_drop_mv``).
+worst drop per rail are to be measured by the sign-off power and ir checks (``signoff
+run signoff/wolin_fau.toml``).
 
 Routing layers
 --------------
 
-The block routes signals on M1 to M7. M8 (horizontal) and M9 (vertical) carry only its
+The block routes signals on M2 to M7. M8 (horizontal) and M9 (vertical) carry only its
 power mesh, which covers the whole outline except the keep-out, so you must route no
 chip signal over the block. The block's pins are reached from its edges.
 
@@ -255,8 +303,10 @@ The block has full scan with 16 chains of balanced length.
 Shift on ``clk`` at 100 MHz. Each scan flip-flop passes on the inverse of what it holds,
 so a chain's output is its input inverted once for every flip-flop of the chain. The
 SRAMs are not on the chains, and their contents are not tested by scan. The two reset
-synchronizers are not on the chains either. The chain lengths and the order of each
-chain are to be measured (``make place``, in the chain list).
+synchronizers are not on the chains either. The first placement at LANES = 3 had 17,688
+scan flip-flops, 1,105 or 1,106 a chain. The chain lengths and the order of each chain
+of the present design are to be measured (``make global-place``, in
+``scan_chains.txt``).
 
 SRAM power
 ----------
@@ -273,18 +323,18 @@ Figures still to come
    :header-rows: 1
 
    * - figure
-     - make target
-   * - final outline and placed cell count
+     - made by
+   * - placed cell count
      - ``make place``
    * - chain lengths and order
-     - ``make place``
+     - ``make global-place``
    * - clock insertion delay of each tree
-     - ``make signoff``
+     - ``make clock-report``
    * - clock arrival spread at the port registers
-     - ``make signoff``
+     - ``make clock-report``
    * - total power at TT, with 24.4 mW of SRAM power estimated
-     - ``make signoff``
+     - sign-off power check
    * - worst static drop per rail and its location
-     - ``make signoff``
-   * - bump map and feed points
-     - ``make views``
+     - sign-off ir check
+   * - abstract, timing views and parasitics
+     - no make target yet
