@@ -545,6 +545,8 @@ A reset that meets a start or done event between the two clocks has these outcom
 
    * - case
      - outcome
+   * - ``lite_rst_n`` takes effect on the edge that accepts a start write
+     - no pass runs, and no write response is given
    * - ``lite_rst_n`` takes effect after an accepted start write
      - the pass starts, with the values of R, U1 and ROW_BASE from before the reset
    * - ``rst_n`` takes effect before the core has taken a start
