@@ -1,0 +1,71 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is setup at the SS corner, with ideal
+clocks before the clock tree, in ps. Cells are placed standard cells without taps, fill
+and macros. Utilization is the specification's figure (cells, taps and macros over the
+core less the keep-out) where the floorplan check measured it, else the placer's figure
+over the whole core, marked "whole core".
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - LANES
+     - cells
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - utilization
+   * - `first placement <first_placement.rst>`__ (synthesis)
+     - first full RTL, before 0fb32c1
+     - synthesis
+     - 3
+     - 57,119 synthesized
+     - -203 (synthesis estimate)
+     - -54,640
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `first placement <first_placement.rst>`__
+     - first full RTL, before 0fb32c1
+     - detailed placement and repair
+     - 3
+     - 72,695
+     - -90
+     - -5,800
+     - not run
+     - not run
+     - not run
+     - 53.5%
+   * - `first placement <first_placement.rst>`__, two lanes
+     - 0fb32c1
+     - detailed placement and repair
+     - 2
+     - 64,858
+     - -99.6
+     - -8,290
+     - not run
+     - not run
+     - not run
+     - 47.1% whole core
+   * - `placed timing <placed_timing.rst>`__
+     - dd6e7c5 (RTL as in b404075)
+     - detailed placement and repair
+     - 2
+     - 73,645
+     - +37.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 53.6%
+
+The throughput figure comes from the bench, not from a layout: 30.39 cycles a product at
+three lanes and 45.01 at two (RTL of 0fb32c1), 45.05 at two after the timing fixes (RTL of
+dd6e7c5), against the goal of at most 45.0.
