@@ -82,10 +82,11 @@ module wolin_fau_tb;
   // Ports
   logic clk;
   logic lite_clk;
-  // In a test-mode run the block takes its AXI4-Lite clock from clk, so the port is held
-  // low and the bench's own AXI4-Lite clock follows clk
+  // In a test-mode run the block takes its AXI4-Lite clock from clk, so the bench's own
+  // AXI4-Lite clock follows clk while the port keeps its divided clock, which the block
+  // must then ignore
   int test_mode_run = 0;
-  wire lite_clk_port = (test_mode_run != 0) ? 1'b0 : lite_clk;
+  logic lite_clk_port;
   logic rst_n;
   logic lite_rst_n;
   logic [255:0] s_axis_tdata;
@@ -254,10 +255,12 @@ module wolin_fau_tb;
     low_ps = int'(period_ns * 1000.0) - high_ps;
     clk = 1'b0;
     lite_clk = 1'b0;
+    lite_clk_port = 1'b0;
     forever begin
       #(low_ps / 1000.0);
       clk = 1'b1;
-      lite_clk = (test_mode_run != 0) ? 1'b1 : ~lite_clk;
+      lite_clk_port = ~lite_clk_port;
+      lite_clk = (test_mode_run != 0) ? 1'b1 : lite_clk_port;
       cycle = cycle + 1;
       #(high_ps / 1000.0);
       clk = 1'b0;
