@@ -47,7 +47,9 @@ module sparse_walker #(
   output wire                 slot_allocate,
   output wire                 row_slot,
   output wire                 row_end,
-  output wire                 row_end_slot
+  output wire                 row_end_slot,
+
+  output wire                 walk_done
 );
 
   localparam [1:0] DEST_ACCUMULATE = 2'd0;
@@ -235,6 +237,19 @@ module sparse_walker #(
       end
     end
   end
+
+  // Mark the walk done once row 127 is accepted and its operands have been handed on,
+  // so that the vector banks can take the next window's data during the pass's tail
+  reg finished;
+
+  always @(posedge clk) begin
+    if (reset | start)
+      finished <= 1'b0;
+    else if (~active & operand_idle)
+      finished <= 1'b1;
+  end
+
+  assign walk_done = finished;
 
   assign slot_allocate = head_accept & ~row_open;
   assign row_slot = head_slot;

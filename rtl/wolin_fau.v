@@ -102,6 +102,10 @@ module wolin_fau #(
   wire [255:0] u1_value;
   wire [31:0]  row_base;
   wire         cross_busy;
+  wire         walk_done;
+
+  // The cross-term pass reads Z1, Z2 and the constant table only until its walk is done
+  wire         vectors_in_use = cross_busy & ~walk_done;
   wire         fold_busy;
   wire         cross_done;
   wire         fold_done;
@@ -336,7 +340,7 @@ module wolin_fau #(
     .s_axis_tlast        (s_axis_tlast),
     .s_axis_tvalid       (s_axis_tvalid),
     .s_axis_tready       (s_axis_tready),
-    .cross_busy          (cross_busy),
+    .cross_busy          (vectors_in_use),
     .fold_busy           (fold_busy),
     .fold_start          (start_fold),
     .write_valid         (stream_write_valid),
@@ -422,7 +426,8 @@ module wolin_fau #(
     .slot_allocate       (slot_allocate),
     .row_slot            (row_slot),
     .row_end             (row_end),
-    .row_end_slot        (row_end_slot)
+    .row_end_slot        (row_end_slot),
+    .walk_done           (walk_done)
   );
 
   // Bank arbiter
