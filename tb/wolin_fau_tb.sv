@@ -375,8 +375,10 @@ module wolin_fau_tb;
       mark_cycle = cycle;
     accepted_by_destination[dest]++;
     case (pass_kind)
+      // Z1, Z2 and the constant table reopen once the walk is done, which the ports do not
+      // show; the exact T of the next pass checks that no vector beat landed early
       PASS_CROSS: begin
-        if (dest != DEST_ENTRY && dest != DEST_RESERVED)
+        if (dest == DEST_E || dest == DEST_W2 || dest == DEST_T)
           closed_accept($sformatf("beat for closed destination %0d accepted during the cross-term pass", dest));
       end
       PASS_FOLD: begin
@@ -1086,10 +1088,11 @@ module wolin_fau_tb;
     setup_cross(slot);
     control_write(32'd1, slot, OKAY, "order start");
     wait_status(STATUS_CROSS, 1'b1, "order busy");
-    note("order: vectors of the next window held during the walk");
-    push_vector(slot, OFFSET_Z1, ELEMENTS, DEST_Z1);
-    push_vector(slot, OFFSET_Z2, ELEMENTS, DEST_Z2);
-    push_vector(slot, OFFSET_COEF, 64, DEST_COEF);
+    // Send another window's vectors, so that one written before the walk is done changes T
+    note("order: vectors of the next window held until the walk is done");
+    push_vector(0, OFFSET_Z1, ELEMENTS, DEST_Z1);
+    push_vector(0, OFFSET_Z2, ELEMENTS, DEST_Z2);
+    push_vector(0, OFFSET_COEF, 64, DEST_COEF);
     wait_pass_end("order cross-term pass");
     take_done(IRQ_CROSS, 1'b0, "order cross-term done");
     wait_accepted(stream_pushed, "vectors after the pass");
@@ -1325,6 +1328,18 @@ module wolin_fau_tb;
     logic [1:0] response;
     watchdog_cycles = 150000;
     write_expect(REG_IRQ_ENABLE, 32'h3, 4'hF, OKAY, "IRQ_ENABLE");
+
+    // Refuse a start written while only the core domain is in reset
+    note("reset_core: start written while rst_n holds the core in reset");
+    @(negedge clk);
+    fork
+      core_reset_now(40);
+    join_none
+    repeat (6) @(negedge clk);
+    control_write(32'd1, slot, SLVERR, "start in core reset");
+    repeat (40) @(posedge clk);
+    read_expect(REG_STATUS, 32'h0, 32'h3, OKAY, "idle after a start refused in core reset");
+    read_expect(REG_IRQ_STATUS, 32'h0, 32'h3, OKAY, "no done flag after a start refused in core reset");
 
     // Reset the core in the middle of a cross-term pass with traffic on every port
     mark = push_cross_inputs(slot);
