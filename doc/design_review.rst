@@ -49,7 +49,7 @@ has not been run on the present design, the row says which run is to cover it.
      - 136 / 3 = 45.3 cycles a product already exceeds 45, and load gaps and pass tails add more. Measured over one fold, the figure passes while the slice never sustains it.
      - medium
      - The figure spans several windows back to back, both passes each, with a goal of at most 45. The lane is made faster (see 16).
-     - ``test=workload``, goal ``bench_product_cycles``, which reads 45.05 at LANES = 2 and is a listed miss
+     - ``test=workload``, goal ``bench_product_cycles``, which reads 44.80 at LANES = 2
    * - 7
      - Six fold results are committed and ``m_axis_tready`` stays low for 300 cycles. A two-entry skid buffer overflows and results are lost.
      - medium
@@ -108,7 +108,7 @@ has not been run on the present design, the row says which run is to cover it.
    * - 18
      - The first placements missed setup by 90 ps at LANES = 3 and 99.6 ps at LANES = 2.
      - high
-     - The modular adder was rebalanced into two stages, which doubled its registers, and the word multiplier gained a register stage. The throughput figure moved from 45.01 to 45.05.
+     - The modular adder was rebalanced into two stages, which doubled its registers, and the word multiplier gained a register stage. The throughput figure moved from 45.01 to 45.05, and back to 44.80 once the vector banks reopen when the walk is done.
      - ``montgomery_lane_tb``, ``modular_adder_tb``, ``test=workload``, and to be covered by the sign-off slack check (``make signoff-route``)
    * - 19
      - The flow timed ``scan_en`` at the functional 380 ps budget into every scan and SRAM enable pin, which made it the worst start point into the macros, although the functional mode holds it at 0 and the shift mode times it at 10 ns.

@@ -248,11 +248,11 @@ closed.
      - fold pass
    * - Z1 / W1
      - open
-     - closed
+     - closed until the walk is done, then open
      - open until 256 elements have been written in this pass
    * - Z2, constant table
      - open
-     - closed
+     - closed until the walk is done, then open
      - closed
    * - entry chunk
      - open while an entry buffer is free
@@ -274,6 +274,11 @@ closed.
      - open
      - open
      - open
+
+The walk is done once the entry that ends row 127 has been read and its operands have
+been handed to the lanes or the accumulator. The cross-term pass reads no vector after
+that, so the next window's Z1, Z2 and constant table can load during the rest of the
+pass, while its last rows are still being folded into T.
 
 The vectors of a pass therefore cannot be overwritten while the pass reads them, and W1
 and E must be streamed after the fold command. A Z1 beat sent before that command is

@@ -413,7 +413,9 @@ The lanes also stand idle for some cycles in every window:
 * A pass cannot issue its products before its vectors are in the banks, and the open
   and closed destinations forbid loading them while the previous pass reads the banks.
   At one beat a cycle that is 576 cycles for Z1, Z2 and the constant table before each
-  cross-term pass, and 384 cycles for W1 and E before the fold's first products.
+  cross-term pass, and 384 cycles for W1 and E before the fold's first products. Z1, Z2
+  and the constant table reopen as soon as the walk of the previous cross-term pass is
+  done, so part of their load overlaps that pass's tail.
 * The tail of each pass runs with fewer products in flight than lanes. The cross-term
   pass ends with up to three dependent lane latencies (the last row's products, its
   cross-term products, then T·1), and the fold with one.
@@ -439,13 +441,17 @@ last fold is taken on ``m_axis``, and divides them by the sum of P over the wind
      - 45.01
    * - LANES = 2, after the timing fixes
      - 45.05
+   * - LANES = 2, vectors reopened when the walk is done
+     - 44.80
 
-The figure at LANES = 2 misses the goal by 0.05 cycles (0.1%), and this miss is listed.
-The lanes alone account for 44 cycles. The other 1.05 cycles, about 3,400 cycles over
-the three windows, are the loads before each pass and the pass tails described above.
-The timing fixes lengthened the lane and adder pipelines, which lengthens every pass
-tail, and moved the figure from 45.01 to 45.05. LANES = 3 meets the goal with room, at
-about 7,800 more placed cells.
+The lanes alone account for 44 cycles. The rest is the loads before each pass and the
+pass tails described above. The timing fixes lengthened the lane and adder pipelines,
+which lengthens every pass tail, and moved the figure from 45.01 to 45.05, over the
+goal. Reopening Z1, Z2 and the constant table when the walk is done, instead of when the
+pass ends, overlaps about 250 cycles of each window's load with the previous pass's tail
+and brings the figure to 44.80, which meets the goal with 0.4% to spare. That margin is
+small: a change that lengthens the pass tails or the loads can take it away, so the
+figure is held by the goal at every landing.
 
 The lane's restart interval must be at most 128 cycles. At 88 it meets that limit with
 room. The input stream is far from limiting, with about 1,500 beats a window against
@@ -1115,8 +1121,8 @@ Where the figures come from
      - to be measured again, held to 54% ± 2
      - ``make check-floorplan``
    * - product cycles
-     - 45.05
-     - listed miss of the goal of at most 45.0
+     - 44.80
+     - goal of at most 45.0
      - ``make bench`` (``test=workload``)
    * - lane restart interval
      - 88 cycles

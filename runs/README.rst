@@ -68,4 +68,6 @@ over the whole core, marked "whole core".
 
 The throughput figure comes from the bench, not from a layout: 30.39 cycles a product at
 three lanes and 45.01 at two (RTL of 0fb32c1), 45.05 at two after the timing fixes (RTL of
-dd6e7c5), against the goal of at most 45.0.
+dd6e7c5), and 44.80 once the vector banks reopen when the walk is done, against the goal of
+at most 45.0. Opening the banks during the walk instead makes the bench run test=order
+fail on T, which shows that run guards the reopening.
