@@ -4,8 +4,10 @@ SYNTH_TOOL ?= gatesyn
 ROUTER_EXE ?= /usr/local/bin/laypnr
 EQUIVALENCE_TOOL ?= eqcheck
 
-# Run the flow's OpenROAD steps on the router
-FLOW_TOOLS = OPENROAD_EXE=$(ROUTER_EXE)
+# Run the flow's OpenROAD steps on the router. -max_skew is the router's own tree
+# option: without a bound its tree builder spends skew on timing.
+CTS_TOOL_ARGS := -max_skew 60
+FLOW_TOOLS = OPENROAD_EXE=$(ROUTER_EXE) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
 
 # Synthesis
 SYNTH_DIR := build/synth
