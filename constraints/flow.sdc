@@ -100,8 +100,13 @@ set_input_delay {*}$core -min 0 $scan_in
 # period. Hold stays on the launching edge.
 set_input_delay {*}$core -max 3000 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
-set_multicycle_path -setup 10 -from [get_ports scan_en]
-set_multicycle_path -hold 9 -from [get_ports scan_en]
+set scan_clocks [get_clocks {clk scan_clk_mux} -quiet]
+set_multicycle_path -setup 10 -from [get_ports scan_en] -to $scan_clocks
+set_multicycle_path -hold 9 -from [get_ports scan_en] -to $scan_clocks
+# The AXI4-Lite domain's functional clock has twice the period, so five of its cycles
+# span the same time.
+set_multicycle_path -setup 5 -from [get_ports scan_en] -to [get_clocks lite_clk_mux]
+set_multicycle_path -hold -end 4 -from [get_ports scan_en] -to [get_clocks lite_clk_mux]
 set_output_delay {*}$core -max 380 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
