@@ -19,7 +19,11 @@ FLOW_DIR := $(CURDIR)/build/flow
 RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN)/base
 SYNTH_NETLIST := build/synth/$(DESIGN).v
 FLOW_SDC := constraints/flow.sdc
-FLOW_INPUTS := $(SYNTH_NETLIST) $(FLOW_SDC) flow/config.mk $(wildcard flow/*.tcl)
+TREE_HOOKS := flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_reorder.tcl flow/port_buffers.tcl
+ROUTE_HOOKS := flow/global_route_repair.tcl flow/port_buffers.tcl
+FINISH_HOOKS := flow/final_prepare.tcl
+FLOW_INPUTS := $(SYNTH_NETLIST) $(FLOW_SDC) flow/config.mk \
+  $(filter-out $(TREE_HOOKS) $(ROUTE_HOOKS) $(FINISH_HOOKS),$(wildcard flow/*.tcl))
 FLOW_THREADS ?= 8
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_DIR) \
@@ -32,10 +36,15 @@ PLACE_STAGE ?= 3_place
 PLACED_DEF = $(RESULTS)/$(PLACE_STAGE).def
 PLACED_NETLIST = $(RESULTS)/$(PLACE_STAGE).v
 
+# Own scan shift simulation and cell report, which use the placed views above
+include tests/scan.mk
+
 .PHONY: help floorplan global-place place placed-views check-floorplan test-check-floorplan early ci signoff-function clean-flow
+.PHONY: cts global-route route finish clock-report test-clock-report layout-image congestion-image signoff-route
 
 help:
 	@echo "Targets: synth floorplan global-place place check-floorplan test-check-floorplan early equivalence bench ci"
+	@echo "         cts global-route route finish clock-report test-clock-report layout-image congestion-image signoff-route"
 
 # Start the flow afresh from the synthesized netlist whenever a flow input changes.
 # The flow is called with its synthesis outputs marked old, so that it never
@@ -53,6 +62,22 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb
 $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 	$(FLOW) place
 
+# Later stages start again from the stage before whenever their hooks change
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(TREE_HOOKS)
+	$(FLOW) do-cts
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_HOOKS)
+	$(FLOW) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb $(FINISH_HOOKS)
+	$(FLOW) do-finish
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(FLOW) do-gds
+
 # Write the DEF and netlist of a stage from its database
 $(RESULTS)/%.def: $(RESULTS)/%.odb
 	$(FLOW) $*.odb.def
@@ -69,6 +94,75 @@ global-place: $(RESULTS)/3_3_place_gp.def $(RESULTS)/3_3_place_gp.v
 place: $(RESULTS)/3_place.def $(RESULTS)/3_place.v
 
 placed-views: $(PLACED_DEF) $(PLACED_NETLIST)
+
+cts: $(RESULTS)/4_cts.def
+
+global-route: $(RESULTS)/5_1_grt.def
+
+route: $(RESULTS)/5_route.def
+
+finish: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
+
+# Clock tree report of a stage after the tree, in each sign-off mode
+CLOCK_STAGE ?= 6_final
+CLOCK_DEF = $(RESULTS)/$(CLOCK_STAGE).def
+CLOCK_DIR := build/clocks
+CLOCK_MODES := func shift
+CLOCK_REPORT = FLOW_CONFIG=flow/config.mk PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  openroad -no_init -exit scripts/clock_report.tcl
+
+clock-report: $(CLOCK_DEF)
+	@mkdir -p $(CLOCK_DIR)
+	@status=0; \
+	for mode in $(CLOCK_MODES); do \
+	  echo "Clock report, mode $$mode: $(CLOCK_DIR)/$(CLOCK_STAGE)_$$mode.log"; \
+	  DEF=$(CLOCK_DEF) MODE=$$mode MODE_SDC=constraints/$$mode.sdc $(CLOCK_REPORT) \
+	    > $(CLOCK_DIR)/$(CLOCK_STAGE)_$$mode.log 2>&1 || status=1; \
+	  grep -E '^(clk|lite_clk|scan_clk|clock |FAIL|Note|Clock report)' $(CLOCK_DIR)/$(CLOCK_STAGE)_$$mode.log; \
+	done; \
+	exit $$status
+
+# Show the clock report failing on a clock slew limit that no tree can meet
+test-clock-report: $(CLOCK_DEF)
+	mkdir -p build/tests
+	cp constraints/func.sdc build/tests/clock_slew_limit.sdc
+	echo 'set_max_transition 5 -clock_path [all_clocks]' >> build/tests/clock_slew_limit.sdc
+	DEF=$(CLOCK_DEF) MODE=slew_limit MODE_SDC=build/tests/clock_slew_limit.sdc $(CLOCK_REPORT) \
+	  > build/tests/clock_slew_limit.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|Clock report)' build/tests/clock_slew_limit.log | tail -n 6; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL .*over the slew limit' build/tests/clock_slew_limit.log; then \
+	    echo "test-clock-report: the report failed on the bad limit as it must"; \
+	  else \
+	    echo "test-clock-report: the report did not fail on the bad limit (exit $$status)"; exit 1; \
+	  fi
+
+# Pictures of the final layout and of the global route's congestion
+IMAGE_DIR := build/images
+LAYOUT_IMAGE = QT_QPA_PLATFORM=offscreen FLOW_CONFIG=flow/config.mk PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  openroad -no_init -exit scripts/layout_image.tcl
+
+layout-image: $(RESULTS)/6_final.def
+	mkdir -p $(IMAGE_DIR)
+	DEF=$(RESULTS)/6_final.def IMAGE=$(IMAGE_DIR)/$(DESIGN).png $(LAYOUT_IMAGE)
+
+congestion-image: $(RESULTS)/5_1_grt.def
+	mkdir -p $(IMAGE_DIR)
+	DEF=$(RESULTS)/5_1_grt.def IMAGE=$(IMAGE_DIR)/congestion.png HEAT_MAP=1 $(LAYOUT_IMAGE)
+
+# Timing, electrical and clock checks of the sign-off command on the routed layout
+SIGNOFF_ROUTE_DIR := build/signoff-route
+signoff-route: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(SIGNOFF_ROUTE_DIR) -j $(FLOW_THREADS)
+
+# SRAM timing views with their power removed, since the specification's macro power is
+# added by the sign-off configuration instead
+MACRO_VIEWS := build/views/fakeram7_64x256.lib build/views/fakeram_256x64.lib
+
+build/views/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/macro_power_views.py
+	python3 scripts/macro_power_views.py $< $@
+
+.PHONY: macro-views
+macro-views: $(MACRO_VIEWS)
 
 # Own floorplan and scan check on the placed design
 check-floorplan: $(PLACED_DEF)
@@ -94,18 +188,20 @@ EARLY_OPTIONS ?=
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) $(EARLY_OPTIONS)
 
-SIGNOFF_FUNCTION ?= lock,design,bench
+SIGNOFF_FUNCTION ?= lock,design,bench,mutants
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION)
 
 # Continuous integration: the flow through global placement and its checks
-CI_STEPS := signoff-function synth global-place equivalence early check-floorplan test-check-floorplan
+# The checks read the legal placement after repair, since global placement still leaves
+# cells over the keep-out for the legalizer to move out.
+CI_STEPS := macro-views signoff-function synth place equivalence early check-floorplan test-check-floorplan
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; start=$$SECONDS; \
-	  if [ $$step = equivalence ]; then netlist="NETLIST=$(RESULTS)/3_3_place_gp.v"; else netlist=""; fi; \
-	  if $(MAKE) --no-print-directory PLACE_STAGE=3_3_place_gp $$netlist $$step; then \
+	  if [ $$step = equivalence ]; then netlist="NETLIST=$(RESULTS)/3_place.v"; else netlist=""; fi; \
+	  if $(MAKE) --no-print-directory PLACE_STAGE=3_place $$netlist $$step; then \
 	    passed=$$((passed + 1)); echo "=== $$step passed in $$((SECONDS - start)) s"; \
 	  else \
 	    failed=$$((failed + 1)); failures="$$failures $$step"; echo "=== $$step FAILED in $$((SECONDS - start)) s"; \

@@ -70,3 +70,43 @@ export TNS_END_PERCENT = 100
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Clock tree
+# The tree is built on LVT buffers from BUFx4f to BUFx16f. CTS_TOOL_ARGS carries the
+# router's own options (the skew bound) from tools/tools.mk. Timing repair runs in the
+# post-tree hook, once the SRAM clocks are hung and the port budgets are read again.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} $(CTS_TOOL_ARGS)
+export CLOCK_GATE_CELLS = ICG*
+export SCAN_ENABLE_MAX_FANOUT = 100
+
+# SRAM clocks lead the registers that drive the SRAM inputs by 40 ps at FF
+export SRAM_CLOCK_LEAD = 40
+export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
+
+# The lite clock mux and the delay chain that matches lite_clk to the core tree
+export LITE_CLOCK_MUX = u_lite_clock_mux.u_clock_select
+export LITE_CLOCK_MUX_FUNCTIONAL = A1
+export LITE_CLOCK_MUX_TEST = B1
+export LITE_CLOCK_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
+
+# Hold repair from the tree on, with the platform's HB delay cells and 5 ps of margin
+export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+export HOLD_SLACK_MARGIN = 5
+
+# Global route
+# The flow's own repair after global routing bars the hold cells, so it is
+# skipped and the hook repairs instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_repair.tcl
+
+# Detailed route and fill
+# Decap cells placed after routing break spacing to the wires, so the rows are
+# filled with plain filler cells.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+# Final report and GDS
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_prepare.tcl

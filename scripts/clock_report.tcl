@@ -1,0 +1,253 @@
+# Clock tree report
+
+# Usage: openroad -no_init -exit scripts/clock_report.tcl
+# with DEF (a layout after the clock tree), MODE (name), MODE_SDC (its
+# constraints), FLOW_CONFIG (flow/config.mk) and PLATFORM_DIR (the ASAP7
+# platform) in the environment. Exits 1 where a clock pin's slew is over the
+# SDC's clock slew limit, and 2 where the report cannot be made.
+
+foreach name {DEF MODE MODE_SDC FLOW_CONFIG PLATFORM_DIR} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "clock_report: $name is not set"
+    exit 2
+  }
+}
+foreach name {DEF MODE_SDC FLOW_CONFIG} {
+  if {![file readable $::env($name)]} {
+    puts "clock_report: cannot read $::env($name)"
+    exit 2
+  }
+}
+set mode $::env(MODE)
+set platform $::env(PLATFORM_DIR)
+
+# Read the threshold voltages and macros from the flow settings
+set settings [dict create]
+set config [open $::env(FLOW_CONFIG)]
+foreach line [split [read $config] "\n"] {
+  if {[regexp {^\s*(?:export\s+)?([A-Z0-9_]+)\s*[?:]?=\s*(.*?)\s*$} $line -> key value]} {
+    dict set settings $key $value
+  }
+}
+close $config
+foreach key {ASAP7_USE_VT MACRO_NAMES} {
+  if {![dict exists $settings $key]} {
+    puts "clock_report: $key is not set in $::env(FLOW_CONFIG)"
+    exit 2
+  }
+}
+
+# Load both corners
+set corners {ss SS ff FF}
+define_corners {*}[dict keys $corners]
+dict for {corner tag} $corners {
+  set libraries {}
+  foreach vt [dict get $settings ASAP7_USE_VT] {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      lappend libraries {*}[glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]
+    }
+  }
+  foreach macro [dict get $settings MACRO_NAMES] {
+    lappend libraries $platform/lib/NLDM/$macro.lib
+  }
+  if {[llength $libraries] < 6} {
+    puts "clock_report: the $tag libraries are missing from $platform"
+    exit 2
+  }
+  foreach library $libraries {
+    read_liberty -corner $corner $library
+  }
+}
+set lef_dir $platform/lef
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+foreach lef [glob $lef_dir/asap7sc7p5t_28_*_1x_220121a.lef] {
+  read_lef $lef
+}
+foreach macro [dict get $settings MACRO_NAMES] {
+  read_lef $lef_dir/$macro.lef
+}
+read_def $::env(DEF)
+
+# Read the mode's constraints with the tree in place
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
+
+# Extract a routed layout, and estimate wires on a placed one
+set block [ord::get_db_block]
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+source $platform/setRC.tcl
+if {$routed} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set parasitics "extracted"
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set parasitics "estimated from placement"
+}
+puts "Clock report: mode $mode, $parasitics, [file tail $::env(DEF)]"
+
+# Return {early late} of a rising edge of a clock at a pin and corner
+proc rise_arrival {pin corner clock} {
+  sta::redirect_string_begin
+  report_arrival -scene $corner -digits 3 $pin
+  set text [sta::redirect_string_end]
+  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return [list $early $late]
+  }
+  return {}
+}
+
+# Return the largest rising or falling slew at a pin and corner
+proc largest_slew {pin corner} {
+  sta::redirect_string_begin
+  report_slews -scenes $corner -digits 3 $pin
+  set text [sta::redirect_string_end]
+  set largest ""
+  foreach value [regexp -all -inline {[-0-9.]+:([-0-9.]+)} $text] {
+    if {[regexp {:([-0-9.]+)$} $value -> late] && ($largest eq "" || $late > $largest)} {
+      set largest $late
+    }
+  }
+  return $largest
+}
+
+# Find the SDC's clock slew limits, by clock, in the constraints as the timer
+# holds them
+set limits [dict create]
+set sdc_copy [file join [file dirname $::env(DEF)] clock_report_$mode.sdc]
+write_sdc -no_timestamp $sdc_copy
+set written [open $sdc_copy]
+foreach line [split [read $written] "\n"] {
+  if {![string match "set_max_transition*-clock_path*" $line]} {
+    continue
+  }
+  if {![regexp {set_max_transition\s+(?:-\S+\s+)*?([0-9.eE+-]+)\s} $line -> limit]
+      || ![regexp {get_clocks\s+\{?([^\]\}]+)} $line -> names]} {
+    puts "clock_report: cannot read the clock slew limit in: $line"
+    exit 2
+  }
+  foreach name $names {
+    dict set limits $name $limit
+  }
+}
+close $written
+file delete $sdc_copy
+
+# Insertion delay and skew of each clock's registers, with the SRAMs apart
+set failures 0
+set macros [dict get $settings MACRO_NAMES]
+set clock_pins {}
+set sram_pins {}
+foreach pin [get_pins -hierarchical *] {
+  if {![sta::is_clock $pin]} {
+    continue
+  }
+  lappend clock_pins $pin
+  if {[get_property $pin direction] eq "input" && [get_property [$pin instance] ref_name] in $macros} {
+    lappend sram_pins $pin
+  }
+}
+puts [format "%-14s %-3s %7s %9s %9s %9s %9s %9s" clock "" registers "min ps" "mean ps" "max ps" "skew ps" "SRAM ps"]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set registers [all_registers -rise_clock $name -clock_pins]
+  if {[llength $registers] == 0} {
+    continue
+  }
+  foreach pin $sram_pins {
+    if {$pin ni $registers} {
+      lappend registers $pin
+    }
+  }
+  dict for {corner tag} $corners {
+    set arrivals {}
+    set sram_arrivals {}
+    foreach pin $registers {
+      set arrival [rise_arrival $pin $corner $name]
+      if {$arrival eq ""} {
+        continue
+      }
+      set middle [expr {([lindex $arrival 0] + [lindex $arrival 1]) / 2.0}]
+      if {[get_property [$pin instance] ref_name] in $macros} {
+        lappend sram_arrivals $middle
+      } else {
+        lappend arrivals $middle
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      puts "FAIL   $name reaches no register at $tag"
+      incr failures
+      continue
+    }
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set sram [expr {[llength $sram_arrivals] > 0
+                    ? [format "%.1f-%.1f" [tcl::mathfunc::min {*}$sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals]]
+                    : "-"}]
+    puts [format "%-14s %-3s %7d %9.1f %9.1f %9.1f %9.1f %9s" $name $tag [llength $arrivals] \
+            $low $mean $high [expr {$high - $low}] $sram]
+  }
+}
+
+# Slew at every pin of the clock network at each corner, against the SDC's limit
+puts [format "%-14s %-3s %7s %9s %9s  %s" clock "" pins "limit ps" "worst ps" "worst pin"]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set limit [expr {[dict exists $limits $name] ? [dict get $limits $name] : ""}]
+  set pins {}
+  foreach pin $clock_pins {
+    if {$name in [lmap pin_clock [get_property $pin clocks] {get_name $pin_clock}]} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] == 0} {
+    continue
+  }
+  dict for {corner tag} $corners {
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    foreach pin $pins {
+      set slew [largest_slew $pin $corner]
+      if {$slew eq ""} {
+        puts "FAIL   no slew at [get_full_name $pin] ($tag)"
+        incr failures
+        continue
+      }
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+      if {$limit ne "" && $slew > $limit} {
+        if {$over < 10} {
+          puts [format "FAIL   %s %s slew %.1f ps over %s ps at %s" $name $tag $slew $limit [get_full_name $pin]]
+        }
+        incr over
+      }
+    }
+    puts [format "%-14s %-3s %7d %9s %9.1f  %s" $name $tag [llength $pins] \
+            [expr {$limit eq "" ? "none" : $limit}] $worst $worst_pin]
+    if {$over > 0} {
+      puts "FAIL   $name $tag: $over clock pins over the slew limit of $limit ps"
+      incr failures
+    }
+  }
+}
+if {[dict size $limits] == 0} {
+  puts "Note: the $mode constraints set no clock slew limit"
+}
+
+if {$failures > 0} {
+  puts "Clock report: $failures failures in mode $mode"
+  exit 1
+}
+puts "Clock report: mode $mode passed"
