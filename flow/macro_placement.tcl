@@ -61,7 +61,10 @@ set x [expr {$x + $bank_width + $channel}]
 put_macro [find_macro u_z2_bank1] $x $y MY
 set x [expr {$x + $bank_width + 1.5 * $channel}]
 put_macro [find_macro u_constant_table] $x $y R0
-set x [expr {$x + $bank_width + $channel}]
+# Widen the channel at Z2 bank 2's pins by half, since the constant table's and that
+# bank's read buses both leave through it toward the arbiter and it was the most
+# congested channel of the first routes
+set x [expr {$x + $bank_width + 1.5 * $channel}]
 put_macro [find_macro u_z2_bank2] $x $y R0
 set x [expr {$x + $bank_width + $channel}]
 put_macro [find_macro u_z2_bank3] $x $y R0
@@ -91,4 +94,3 @@ put_macro [find_macro u_entry_buffer1] $x $y MY
 
 set flow_dir [file dirname [info script]]
 source [file join $flow_dir channels.tcl]
-source [file join $flow_dir regions.tcl]
