@@ -21,13 +21,17 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # SRAM macros of the platform, with the project's own simulation models
+# Their Liberty is the platform's with its power removed (make macro-views), because the
+# specification's macro power below replaces the clock energy and leakage that it carries
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.v"]
+lib = { slow = "build/views/fakeram7_64x256.lib", typical = "build/views/fakeram7_64x256.lib", fast = "build/views/fakeram7_64x256.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
+lib = { slow = "build/views/fakeram_256x64.lib", typical = "build/views/fakeram_256x64.lib", fast = "build/views/fakeram_256x64.lib" }
 
 # Scan chains are stitched after the first global placement
 [[inserted]]
