@@ -69,6 +69,23 @@ proc microns {value} {
   return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
+# Return the shapes of a routed wire as {layer x0 y0 x1 y1} in database units
+proc wire_shapes {wire} {
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set shapes {}
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      set layer [$shape getTechLayer]
+      lappend shapes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $shapes
+}
+
 proc overlaps {box x0 y0 x1 y1} {
   return [expr {[microns [$box xMax]] > $x0 && [microns [$box xMin]] < $x1 \
                   && [microns [$box yMax]] > $y0 && [microns [$box yMin]] < $y1}]
@@ -130,11 +147,16 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [odb::getWireShapes $wire] {
-      if {[overlaps $shape $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]} {
-        lappend intruders "wire of [$net getName]"
+    set inside 0
+    foreach shape [wire_shapes $wire] {
+      lassign $shape layer x0 y0 x1 y1
+      if {[microns $x1] > $keepout_x0 && [microns $x0] < $keepout_x1 && [microns $y1] > $keepout_y0 && [microns $y0] < $keepout_y1} {
+        set inside 1
         break
       }
+    }
+    if {$inside} {
+      lappend intruders "wire of [$net getName]"
     }
   }
 }
@@ -358,8 +380,8 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} {
     continue
   }
-  foreach shape [odb::getWireShapes $wire] {
-    set layer [$shape getTechLayer]
+  foreach shape [wire_shapes $wire] {
+    set layer [lindex $shape 0]
     if {$layer ne "NULL" && [$layer getRoutingLevel] > [$top_layer getRoutingLevel]} {
       lappend high "[$net getName] on [$layer getName]"
       break
