@@ -192,16 +192,18 @@ SIGNOFF_FUNCTION ?= lock,design,bench,mutants
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION)
 
-# Continuous integration: the flow through global placement and its checks
-# The checks read the legal placement after repair, since global placement still leaves
-# cells over the keep-out for the legalizer to move out.
-CI_STEPS := macro-views signoff-function synth place equivalence early check-floorplan test-check-floorplan
+# Continuous integration: the flow to the GDS and the project's checks on it. The early
+# run of the sign-off command judges the placement before the clock tree; the other
+# checks read the final layout, whose cell area is what the utilization target is
+# about, and its netlist.
+CI_STEPS := macro-views signoff-function synth finish equivalence early check-floorplan test-check-floorplan \
+  cell-report test-cell-report scan-shift test-scan-shift
 ci:
 	@passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; start=$$SECONDS; \
-	  if [ $$step = equivalence ]; then netlist="NETLIST=$(RESULTS)/3_place.v"; else netlist=""; fi; \
-	  if $(MAKE) --no-print-directory PLACE_STAGE=3_place $$netlist $$step; then \
+	  if [ $$step = early ]; then stage=3_place; else stage=6_final; fi; \
+	  if $(MAKE) --no-print-directory PLACE_STAGE=$$stage $$step; then \
 	    passed=$$((passed + 1)); echo "=== $$step passed in $$((SECONDS - start)) s"; \
 	  else \
 	    failed=$$((failed + 1)); failures="$$failures $$step"; echo "=== $$step FAILED in $$((SECONDS - start)) s"; \

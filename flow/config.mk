@@ -29,11 +29,13 @@ export DONT_USE_CELLS
 
 # Floorplan
 # A 3:2 outline at 54% utilization over the core less the keep-out, from the
-# placement without a lane region: 53.5% of its cells, taps and macros fit the
-# 298.08 x 198.72 um core. The height is a multiple of 2.16 um (rows and M4
-# tracks), so that macros flush with the north edge keep their pins on track.
-export DIE_AREA = 0 0 298.08 198.72
-export CORE_AREA = 0 0 298.08 198.72
+# routed layout's 12,849 um2 of cells and taps and 18,522 um2 of macros: a core of
+# (12,849 + 18,522) / (0.54 x 11/12) = 63,376 um2. The height is a multiple of
+# 2.16 um (rows and M4 tracks), so that macros flush with the north edge keep
+# their pins on track, and the width puts the keep-out's west edge between two
+# M9 straps.
+export DIE_AREA = 0 0 307.8 205.2
+export CORE_AREA = 0 0 307.8 205.2
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export SCAN_EXCLUDE = u_core_reset_sync* u_lite_reset_sync*
 
