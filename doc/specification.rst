@@ -746,11 +746,14 @@ macros, over the core less the keep-out, and must be 54%. The core area is there
 A_core = (A_cells + A_macros) / (0.54 × 11/12).
 
 The macros take 11 × 33.25 × 46.8 um and 2 × 16.72 × 42.0 um, which is 18,522 um².
-The first placement at LANES = 3 had 12,182 um² of cells, so A_core = 30,704 / 0.495 =
-62,028 um², and H = 203.4 um for W = 1.5 H. The height is rounded up to 205.2 um, a
-multiple of 2.16 um, so that macros flush with the north edge keep their pins on M4
-tracks, and W = 307.8 um. That width puts the keep-out's west edge between two M9
-straps.
+The routed layout at LANES = 2 holds 12,881 um² of cells and taps, so A_core =
+31,403 / 0.495 = 63,440 um², and H = 205.6 um for W = 1.5 H. The height is taken as
+205.2 um, a multiple of 2.16 um, so that macros flush with the north edge keep their
+pins on M4 tracks, and W = 307.8 um. That width puts the keep-out's west edge between
+two M9 straps. The first placement at LANES = 3 (12,182 um² of cells) gave the same
+outline. A placement reads about four points lower than the routed layout, because the
+clock tree and hold repair add cells after it, so the utilization target is held on the
+final layout. The outline is fixed from here on.
 
 .. list-table::
    :header-rows: 1
@@ -761,10 +764,10 @@ straps.
      - 307.80 × 205.20 um, 63,160 um²
    * - keep-out
      - (230.85, 136.62) to (307.80, 205.20) um, 76.95 × 68.58 um
-   * - utilization over the core less the keep-out, ``make check-floorplan`` on the first placement at LANES = 3 (taps included)
-     - 53.5%
-   * - sign-off ``utilisation_pct`` over the whole core, for that placement
-     - about 49%
+   * - utilization over the core less the keep-out, ``make check-floorplan`` on the routed layout at LANES = 2 (taps included)
+     - 54.3%
+   * - sign-off ``utilisation_pct`` over the whole core, for that layout
+     - about 50%
 
 The floorplan check holds the utilization to 54% within two points. Sign-off's
 ``utilisation_pct`` divides by the whole core, keep-out included, so it reads lower.
@@ -789,8 +792,8 @@ are used. Each macro has a 5 um soft blockage at its pin edge.
      - 27.96, 41.94 (shared by banks 1 and 2), 27.96 um
    * - ``u_z2_bank0``, ``u_z2_bank1``, ``u_constant_table``, ``u_z2_bank2``, ``u_z2_bank3``
      - MY, MY, R0, R0, R0
-     - x = 0, 53.25, 116.5, 169.75, 223.0, y = 0
-     - 20, 30 (shared by bank 1 and the table), 20, 20 um
+     - x = 0, 53.25, 116.5, 179.75, 233.0, y = 0
+     - 20, 30 (shared by bank 1 and the table), 30, 20 um
    * - ``u_e_bank0``, ``u_e_bank1``
      - MY, R0
      - x = 205.30, 258.55, y = 68.40
@@ -801,10 +804,16 @@ are used. Each macro has a 5 um soft blockage at its pin edge.
      - 20 um input column at the west edge
 
 Z1 bank 3 is flush with the keep-out. ``control_regs`` takes the column from
-x = 256.25 to 307.8 um east of the south row, and the output stage a 16 um column east
-of E bank 1. The lanes are held in a region from (0, 46.8) to (180.85, 158.4) um,
-between the macro rows and 50 um (one bump pitch) clear of the keep-out, because cells
-beside it draw their current from bumps beyond it.
+x = 266.25 to 307.8 um east of the south row, and the output stage a 16 um column east
+of E bank 1. The channel at Z2 bank 2's pins is 30 um, half as wide again as the
+others, because the constant table's and that bank's read buses both leave through it
+and it was the most congested channel of the first global routes.
+
+The lanes must stand at least 50 um (one bump pitch) from the keep-out, because cells
+beside it draw their current from bumps beyond it. A placement region that held them
+there left a third of the middle band empty and made global routing overflow by 115,000
+tracks, so the lanes are placed freely and the floorplan check holds the distance
+instead: 77.9 um in the routed layout.
 
 Pins
 ^^^^

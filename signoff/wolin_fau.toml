@@ -58,3 +58,9 @@ reason = "the synchronizers are kept off the scan chains and have no test bypass
 workload = "test=workload"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"
+
+# Byte-address bits below the word
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "the AXI4-Lite addresses are byte addresses of 32-bit registers, and the interface ignores bits 1 and 0"
