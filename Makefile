@@ -213,5 +213,34 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
+# Own drop report at 1.25 times the workload's power, from the sign-off command's last run
+IR_DIR ?= build/signoff/$(DESIGN)/ir
+.PHONY: ir-report test-ir-report
+ir-report:
+	python3 scripts/ir_report.py $(IR_DIR)
+
+# Show the drop report failing on a limit that the grid cannot meet
+test-ir-report:
+	@python3 scripts/ir_report.py $(IR_DIR) --limit-mv 1 > build/tests/ir_limit.log 2>&1; status=$$?; \
+	  tail -n 1 build/tests/ir_limit.log; \
+	  if [ $$status -eq 1 ]; then echo "test-ir-report: the report failed on the bad limit as it must"; \
+	  else echo "test-ir-report: the report did not fail (exit $$status)"; exit 1; fi
+
+# Whole sign-off: the flow from a clean build to the GDS, the sign-off command in both
+# modes, and the project's own checks on the final layout. Give SIGNOFF_OPTIONS=--record
+# to write the figures to runs/signoff.csv.
+SIGNOFF_OPTIONS ?=
+SIGNOFF_CHECKS := check-floorplan cell-report scan-shift clock-report ir-report sim
+.PHONY: signoff
+signoff: macro-views
+	$(MAKE) --no-print-directory finish
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_OPTIONS) || status=1; \
+	for step in $(SIGNOFF_CHECKS); do \
+	  echo "=== $$step"; \
+	  $(MAKE) --no-print-directory PLACE_STAGE=6_final $$step || { status=1; echo "=== $$step FAILED"; }; \
+	done; \
+	exit $$status
+
 clean-flow:
 	rm -rf $(FLOW_DIR)
