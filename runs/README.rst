@@ -66,6 +66,18 @@ over the whole core, marked "whole core".
      - not run
      - 53.6%
 
+   * - `first route <first_route.rst>`__
+     - 41fa982
+     - GDS, whole sign-off run
+     - 2
+     - 76,898
+     - +13.9 (sign-off, func SS, extracted)
+     - 0
+     - +7.7 (FF)
+     - 1,888 tracks on 1,610 edges after global routing
+     - 0 (router); sign-off drc passes
+     - 54.3%
+
 The throughput figure comes from the bench, not from a layout: 30.39 cycles a product at
 three lanes and 45.01 at two (RTL of 0fb32c1), 45.05 at two after the timing fixes (RTL of
 dd6e7c5), and 44.80 once the vector banks reopen when the walk is done, against the goal of
