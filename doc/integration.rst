@@ -8,8 +8,9 @@ north-east corner left empty for the chip's process monitor. Its ports, register
 stream formats and reset behaviour are given in the *Wolin-FAU interface*. This page
 gives what you need to place, clock, power and test the block.
 
-Figures that depend on the final layout are marked "to be measured", with the make
-target or command that produces them.
+Figures that depend on the layout come from the first routed layout (commit 41fa982)
+and the whole sign-off run on it (``make signoff``). That layout is not signed off,
+and what remains open is listed at the end of this page.
 
 Views
 -----
@@ -34,7 +35,7 @@ results folder is ``build/flow/results/asap7/wolin_fau/base``.
      - ``make floorplan``
    * - scan chain order
      - ``scan_chains.txt`` in the flow's results folder
-     - ``make global-place``
+     - ``make global-place``, rewritten by ``make cts``
    * - constraints, one file per mode
      - ``constraints/func.sdc``, ``constraints/shift.sdc``
      - committed sources
@@ -75,8 +76,40 @@ its core tree, so you must keep the two aligned at the ports, not only at the di
 In test mode the block moves its AXI4-Lite domain onto ``clk`` internally, and you can
 hold ``lite_clk`` low.
 
-The insertion delay of each tree, which you need to balance the chip's clock to the
-block, is to be measured (``make clock-report``).
+You need the insertion delay of each tree to balance the chip's clock to the block.
+``make clock-report`` gives it from the block's clock ports to its registers, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - min
+     - mean
+     - max
+   * - ``clk``
+     - SS
+     - 159.5
+     - 181.5
+     - 202.8
+   * - ``clk``
+     - FF
+     - 92.5
+     - 106.6
+     - 117.7
+   * - ``lite_clk``
+     - SS
+     - 171.8
+     - 180.6
+     - 182.9
+   * - ``lite_clk``
+     - FF
+     - 101.6
+     - 106.6
+     - 108.0
+
+The SRAM clock pins arrive earlier on purpose, at 103.5 to 142.1 ps at SS and 59.6 to
+82.5 ps at FF.
 
 Resets
 ------
@@ -174,13 +207,30 @@ input and a 10 fF load on each output.
      - 6.97 ns
 
 The derivation of these budgets is in the *Wolin-FAU specification*, section Timing.
-The spread of clock arrival at the block's port registers is to be measured (``make
-clock-report``).
+The port registers are among the registers of the clock report, so the spread of clock
+arrival at them is at most the skew of their tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - skew at SS (ps)
+     - skew at FF (ps)
+   * - ``clk``
+     - 43.3
+     - 25.1
+   * - ``lite_clk``
+     - 11.1
+     - 6.4
+   * - ``scan_clk`` (shift mode)
+     - 61.0
+     - 32.9
 
 Pins and outline
 ----------------
 
-The outline is 307.8 × 205.2 um, with the origin at its south-west corner. Pins are on
+The outline is 307.8 × 205.2 um, with the origin at its south-west corner. The first
+routed layout holds 76,898 standard cells (taps excluded) and the 13 macros. Pins are on
 M4 and M6 along the west and east edges and on M5 and M7 along the south edge. The
 north edge has no pins.
 
@@ -265,9 +315,29 @@ whole M9 strap of each rail, centred 3.125 um either side of the bump centre.
 
 The block's grid is sized so that the static drop, from the bumps down, stays within 3%
 of the supply on each rail (19 mV) at 1.25 times the power of the sustained workload.
-The drop from the package to the bumps is not in this figure. The block's power and its
-worst drop per rail are to be measured by the sign-off power and ir checks (``signoff
-run signoff/wolin_fau.toml``).
+The drop from the package to the bumps is not in this figure. The sign-off power and ir
+checks give the following for the first routed layout, at TT over the busy window of
+the sustained workload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - standard-cell power
+     - 16.8 mW
+   * - SRAM power (estimate)
+     - 24.4 mW
+   * - total
+     - 41.2 mW
+   * - static drop at that power, VDD / VSS
+     - 9.4 / 10.7 mV
+   * - static drop at 1.25 times that power, VDD
+     - 11.8 mV at (77.3, 140.7) um
+   * - static drop at 1.25 times that power, VSS
+     - 13.3 mV at (16.6, 23.1) um
+
+Both rails stay within that limit.
 
 Routing layers
 --------------
@@ -303,10 +373,10 @@ The block has full scan with 16 chains of balanced length.
 Shift on ``clk`` at 100 MHz. Each scan flip-flop passes on the inverse of what it holds,
 so a chain's output is its input inverted once for every flip-flop of the chain. The
 SRAMs are not on the chains, and their contents are not tested by scan. The two reset
-synchronizers are not on the chains either. The first placement at LANES = 3 had 17,688
-scan flip-flops, 1,105 or 1,106 a chain. The chain lengths and the order of each chain
-of the present design are to be measured (``make global-place``, in
-``scan_chains.txt``).
+synchronizers are not on the chains either. The first routed layout has 17,941 scan
+flip-flops, 1,121 or 1,122 a chain, so a full shift takes 1,122 cycles. The order of
+every chain is in ``scan_chains.txt``. The shift simulation of the final netlist
+passes through all 16 chains (``make scan-shift``).
 
 SRAM power
 ----------
@@ -316,25 +386,17 @@ block takes each of the eleven 64x256 macros at 2.0 mW and each of the two 256x6
 macros at 1.2 mW, which is 24.4 mW in all. These are estimates. When you have power
 figures for the real memories, you must scale the block's power and drop with them.
 
-Figures still to come
----------------------
+Open items
+----------
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - made by
-   * - placed cell count
-     - ``make place``
-   * - chain lengths and order
-     - ``make global-place``
-   * - clock insertion delay of each tree
-     - ``make clock-report``
-   * - clock arrival spread at the port registers
-     - ``make clock-report``
-   * - total power at TT, with 24.4 mW of SRAM power estimated
-     - sign-off power check
-   * - worst static drop per rail and its location
-     - sign-off ir check
+   * - item
+     - checked by
+   * - slew at 30 pins over the 320 ps limit at SS, which needs a repair stage after detailed routing
+     - sign-off electrical check
+   * - sign-off routing, clocks, sdc, constrained and exceptions checks on the routed layout
+     - ``make signoff``
    * - abstract, timing views and parasitics
      - no make target yet

@@ -384,8 +384,10 @@ LANES = 2 is the nearer, so it was chosen.
 To close the setup misses of those placements, the modular adder was rebalanced into
 the two stages described above, which doubled its registers, and the word multiplier
 gained a register stage in its reduction tree. Synthesis at LANES = 2 then gives
-60,101 cells, of which 17,944 are flip-flops. The placed cell count of this netlist is
-to be measured (``make place``).
+60,101 cells, of which 17,944 are flip-flops, and placement gives 73,645 cells (RTL of
+dd6e7c5). The clock tree and hold repair bring the first routed layout (commit 41fa982)
+to 76,898 placed cells, taps excluded. That is well above 50,000, but a third lane
+would add more, so LANES = 2 is still the nearest.
 
 Throughput
 ----------
@@ -865,10 +867,59 @@ clock-to-output covers. The read path gains the same 40 ps, and the write paths,
 leave registers directly, keep ample setup slack. The platform's HB delay cells are
 used for the hold repair that remains.
 
-The tree is built on LVT buffers from BUFx4f to BUFx16f, and must meet the clock slew
-limit at every tree pin at the slow corner. The insertion delay, the skew at the port
-registers and the slew at every tree pin in each mode are to be measured (``make
-clock-report``), and the hold buffer count after the tree with them.
+The tree is built on LVT buffers from BUFx4f to BUFx16f. ``make clock-report`` gives
+the insertion delay, skew and slew of each tree in each sign-off mode. On the first
+routed layout (commit 41fa982) it reads as follows, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock, corner
+     - registers
+     - insertion delay, min / mean / max
+     - skew
+     - SRAM clock pins
+   * - ``clk``, SS
+     - 17,042
+     - 159.5 / 181.5 / 202.8
+     - 43.3
+     - 103.5 to 142.1
+   * - ``clk``, FF
+     - 17,042
+     - 92.5 / 106.6 / 117.7
+     - 25.1
+     - 59.6 to 82.5
+   * - ``lite_clk``, SS
+     - 903
+     - 171.8 / 180.6 / 182.9
+     - 11.1
+     -
+   * - ``lite_clk``, FF
+     - 903
+     - 101.6 / 106.6 / 108.0
+     - 6.4
+     -
+   * - ``scan_clk``, SS (shift mode)
+     -
+     -
+     - 61.0
+     -
+   * - ``scan_clk``, FF (shift mode)
+     -
+     -
+     - 32.9
+     -
+
+The SRAM clock pins arrive ahead of every register, as the hold scheme above requires.
+The mean insertion delays of the two functional trees agree within 1 ps at both
+corners. The worst slew at a clock tree pin is 45.4 ps at SS and 23.0 ps at FF, both at
+``u_z2_bank1_u_macro_clock_buffer/Y``. Neither mode's constraints set a clock slew limit
+(``set_max_transition -clock_path``), so the clock report holds these slews to no limit.
+
+Hold repair inserted 3,217 buffers after the tree and 4,303 more after global routing,
+7,520 in all. The chains are reordered by clock leaf after the tree, because chains
+stitched by location before it joined flip-flops on distant leaves and needed far more
+hold buffers.
 
 Power grid and bumps
 --------------------
@@ -978,9 +1029,10 @@ The block has full scan with 16 chains of balanced length. After the floorplan e
 DFFHQNx flip-flop is swapped for the SDFHx flip-flop of the same drive, with SE on
 ``scan_en``. After the first global placement the chains are stitched by location, and
 the chain list is written to the flow's results folder (``scan_chains.txt``). The first
-placement at LANES = 3 had 17,688 scan flip-flops, 1,105 or 1,106 a chain, and a full
-shift of such chains takes 11.1 us at 100 MHz. The chain lengths at LANES = 2 are to be read from the
-chain list (``make global-place``).
+placement at LANES = 3 had 17,688 scan flip-flops, 1,105 or 1,106 a chain. The first
+routed layout at LANES = 2 (commit 41fa982) has 17,941 scan flip-flops, 1,121 or 1,122
+a chain, so a full shift takes 1,122 cycles, or 11.2 us at 100 MHz. The clock tree
+stage reorders each chain by clock leaf and rewrites the chain list.
 
 ASAP7 scan flip-flops (SDFH) have only an inverted output, so every flip-flop inverts
 the data that it passes on, and a pattern must be loaded with that in mind.
@@ -1077,8 +1129,8 @@ final netlist equal to the synthesized one and to the RTL, checks the clock-doma
 crossings, and closes timing, layout, power, drop, DRC and LVS. Coverage passes. The
 mutant run before ``test=registers`` with ``test_mode=1`` was added caught 25 of 30
 mutants, below the check's 85%, while the control-logic set passed. The survivors
-include a stage of the E-bank hazard that two lanes cannot reach. The mutant check is to
-be run again with the test-mode run.
+include a stage of the E-bank hazard that two lanes cannot reach. With the test-mode run
+in place, the mutant check passed in the whole sign-off run on commit 41fa982.
 
 The project's own checks cover what the sign-off command does not measure.
 
@@ -1100,15 +1152,26 @@ The project's own checks cover what the sign-off command does not measure.
      - the sign-off constraint and tap checks on the placed design
    * - ``make equivalence``
      - the last netlist of the flow against the RTL
+   * - ``make scan-shift``
+     - a shift simulation of the final netlist through every chain in the chain list
+   * - ``make cell-report``
+     - the placed cell count and the SLVT share of the final layout
+   * - ``make ir-report``
+     - the static drop at 1.25 times the workload's power and its worst location on each rail, from the sign-off ir check
    * - ``make ci``
-     - the function checks, synthesis, global placement, equivalence, ``make early`` and the floorplan check with its test
+     - the function checks, synthesis, the flow to the GDS, equivalence, ``make early`` on the placed design, and the floorplan, cell and scan shift checks on the final layout with their tests
+   * - ``make signoff``
+     - the flow to the GDS, the whole sign-off command in both modes and the project's own checks on the final layout
 
-A scan shift simulation through every chain, the placed SLVT share, and the drop
-report at 1.25 times the workload's power with the worst location of each rail are not
-yet covered by a target.
+``make signoff-route`` runs only the slack, electrical and clocks checks of the sign-off
+command on the routed layout.
 
 Where the figures come from
 ---------------------------
+
+Layout figures are from the first routed layout (commit 41fa982) and the whole
+sign-off run on it (``make signoff``). That run did not complete the routing, clocks,
+sdc, constrained and exceptions checks, so every figure that rests on them is open.
 
 .. list-table::
    :header-rows: 1
@@ -1117,17 +1180,17 @@ Where the figures come from
      - value
      - status
      - measured by
-   * - placed cells
-     - 64,858 at LANES = 2 before the timing fixes
-     - to be measured again
-     - ``make place``
+   * - placed cells, taps excluded
+     - 76,898
+     - above the estimate of about 50,000
+     - ``make cell-report``
    * - outline
      - 307.8 × 205.2 um
      - fixed
      - ``make floorplan``
    * - utilization over the core less the keep-out
-     - 53.5% at LANES = 3
-     - to be measured again, held to 54% ± 2
+     - 54.3%
+     - meets 54% ± 2
      - ``make check-floorplan``
    * - product cycles
      - 44.80
@@ -1137,27 +1200,51 @@ Where the figures come from
      - 88 cycles
      - meets the limit of 128
      - ``montgomery_lane_tb``
-   * - setup and hold slack in both modes
-     - not negative
-     - to be measured
-     - ``make signoff-route``
+   * - worst setup slack, func at SS, extracted
+     - +13.9 ps
+     - met, with the sdc, constrained and exceptions checks open
+     - sign-off slack check
+   * - worst hold slack, func at FF
+     - +7.7 ps
+     - met, as above
+     - sign-off slack check
+   * - worst setup slack, shift at SS
+     - +567 ps, no failing hold path
+     - met, as above
+     - sign-off slack check
+   * - slew at SS, 320 ps limit
+     - 30 pins over, worst 448 ps at ``_093306_/B2`` (10 pins over at TT)
+     - open, needs a repair stage after detailed routing
+     - sign-off electrical check
    * - insertion delay, skew, clock slew
-     - none
-     - to be measured
+     - see Clock tree
+     - measured, sign-off clocks check open
      - ``make clock-report``
-   * - hold buffers after the tree
-     - none
-     - to be measured
-     - ``make cts``
+   * - hold buffers
+     - 3,217 after the tree, 4,303 after global routing
+     - measured
+     - ``make cts``, ``make global-route``
+   * - standard-cell power at TT over the workload's busy window
+     - 16.8 mW
+     - estimate
+     - sign-off power check
    * - SRAM power
      - 24.4 mW
-     - estimate
+     - estimate, reported by the power check
      - sign-off power check (``macro_power_mw``)
-   * - drop at the workload's power
-     - at most 2.17% a rail
-     - target, an estimate through the SRAM power
+   * - drop at the workload's power, VDD / VSS
+     - 9.4 / 10.7 mV (1.34% / 1.53%)
+     - meets 2.17% a rail, an estimate through the SRAM power
      - sign-off ir check
+   * - drop at 1.25 times the workload's power, VDD / VSS
+     - 11.8 mV at (77.3, 140.7) um, 13.3 mV at (16.6, 23.1) um
+     - meets 19 mV, an estimate
+     - ``make ir-report``
    * - SLVT share
-     - at most 25%
-     - target
-     - synthesis ``vt.rpt``
+     - 6.1%
+     - meets at most 25%
+     - ``make cell-report``
+   * - scan chains
+     - 16 of 1,121 to 1,122 flip-flops
+     - shift passes on the final netlist
+     - ``make scan-shift``
