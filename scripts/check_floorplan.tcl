@@ -25,30 +25,11 @@ set lane_clearance 50.0
 set signal_top_layer M7
 
 # Read the flow settings that the floorplan depends on
-set settings [dict create]
-set config [open $::env(FLOW_CONFIG)]
-foreach line [split [read $config] "\n"] {
-  if {[regexp {^\s*(?:export\s+)?([A-Z0-9_]+)\s*[?:]?=\s*(.*?)\s*$} $line -> key value]} {
-    dict set settings $key $value
-  }
-}
-close $config
-foreach key {MAX_ROUTING_LAYER SCAN_CHAINS SCAN_EXCLUDE} {
-  if {![dict exists $settings $key]} {
-    puts "check_floorplan: $key is not set in $::env(FLOW_CONFIG)"
-    exit 2
-  }
-}
+source [file join [file dirname [info script]] flow_settings.tcl]
+set settings [read_flow_settings check_floorplan $::env(FLOW_CONFIG) {MAX_ROUTING_LAYER SCAN_CHAINS SCAN_EXCLUDE}]
 
 # Load the design
-set lef_dir $::env(PLATFORM_DIR)/lef
-read_lef $lef_dir/asap7_tech_1x_201209.lef
-foreach lef [glob $lef_dir/asap7sc7p5t_28_*_1x_220121a.lef] {
-  read_lef $lef
-}
-read_lef $lef_dir/fakeram7_64x256.lef
-read_lef $lef_dir/fakeram_256x64.lef
-read_def $::env(DEF)
+read_layout $::env(PLATFORM_DIR) {fakeram7_64x256 fakeram_256x64} $::env(DEF)
 
 source [file join [file dirname [info script]] .. flow geometry.tcl]
 

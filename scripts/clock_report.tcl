@@ -22,20 +22,8 @@ set mode $::env(MODE)
 set platform $::env(PLATFORM_DIR)
 
 # Read the threshold voltages and macros from the flow settings
-set settings [dict create]
-set config [open $::env(FLOW_CONFIG)]
-foreach line [split [read $config] "\n"] {
-  if {[regexp {^\s*(?:export\s+)?([A-Z0-9_]+)\s*[?:]?=\s*(.*?)\s*$} $line -> key value]} {
-    dict set settings $key $value
-  }
-}
-close $config
-foreach key {ASAP7_USE_VT MACRO_NAMES} {
-  if {![dict exists $settings $key]} {
-    puts "clock_report: $key is not set in $::env(FLOW_CONFIG)"
-    exit 2
-  }
-}
+source [file join [file dirname [info script]] flow_settings.tcl]
+set settings [read_flow_settings clock_report $::env(FLOW_CONFIG) {ASAP7_USE_VT MACRO_NAMES}]
 
 # Load both corners
 set corners {ss SS ff FF}
@@ -58,15 +46,7 @@ dict for {corner tag} $corners {
     read_liberty -corner $corner $library
   }
 }
-set lef_dir $platform/lef
-read_lef $lef_dir/asap7_tech_1x_201209.lef
-foreach lef [glob $lef_dir/asap7sc7p5t_28_*_1x_220121a.lef] {
-  read_lef $lef
-}
-foreach macro [dict get $settings MACRO_NAMES] {
-  read_lef $lef_dir/$macro.lef
-}
-read_def $::env(DEF)
+read_layout $platform [dict get $settings MACRO_NAMES] $::env(DEF)
 
 # Read the mode's constraints with the tree in place
 set ::clock_tree_built 1

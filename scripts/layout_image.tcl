@@ -17,32 +17,12 @@ if {![file readable $::env(DEF)]} {
 }
 
 # Read the macros from the flow settings
-set settings [dict create]
-set config [open $::env(FLOW_CONFIG)]
-foreach line [split [read $config] "\n"] {
-  if {[regexp {^\s*(?:export\s+)?([A-Z0-9_]+)\s*[?:]?=\s*(.*?)\s*$} $line -> key value]} {
-    dict set settings $key $value
-  }
-}
-close $config
-foreach key {MACRO_NAMES} {
-  if {![dict exists $settings $key]} {
-    puts "layout_image: $key is not set in $::env(FLOW_CONFIG)"
-    exit 2
-  }
-}
+source [file join [file dirname [info script]] flow_settings.tcl]
+set settings [read_flow_settings layout_image $::env(FLOW_CONFIG) {MACRO_NAMES}]
 set macros [dict get $settings MACRO_NAMES]
 
 # Load the layout
-set lef_dir $::env(PLATFORM_DIR)/lef
-read_lef $lef_dir/asap7_tech_1x_201209.lef
-foreach lef [glob $lef_dir/asap7sc7p5t_28_*_1x_220121a.lef] {
-  read_lef $lef
-}
-foreach macro $macros {
-  read_lef $lef_dir/$macro.lef
-}
-read_def $::env(DEF)
+read_layout $::env(PLATFORM_DIR) $macros $::env(DEF)
 
 # Hide the power grid, which would cover the cells, and the fill
 set options {}
