@@ -7,7 +7,10 @@ EQUIVALENCE_TOOL ?= eqcheck
 # Run the flow's OpenROAD steps on the router. -max_skew is the router's own tree
 # option: without a bound its tree builder spends skew on timing.
 CTS_TOOL_ARGS := -max_skew 60
-FLOW_TOOLS = OPENROAD_EXE=$(ROUTER_EXE) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)"
+# The post-route ECO's repair, which the router does with a command of its own
+ROUTED_REPAIR_TCL := tools/routed_repair.tcl
+FLOW_TOOLS = OPENROAD_EXE=$(ROUTER_EXE) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
+  ROUTED_REPAIR_TCL=$(CURDIR)/$(ROUTED_REPAIR_TCL)
 
 # Synthesis
 SYNTH_DIR := build/synth
