@@ -15,13 +15,19 @@ include tb/bench.mk
 include tools/simulator.mk
 
 # Flow
-FLOW_DIR := $(CURDIR)/build/flow
+FLOW_DIR ?= $(CURDIR)/build/flow
 RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN)/base
+# The post-route ECO and the finish run as a flow variant of their own, which starts
+# from the routed database of the base variant
+ECO_RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN)/eco
+# Results of a stage: the final layout is the ECO variant's
+stage_results = $(if $(filter 6_final,$(1)),$(ECO_RESULTS),$(RESULTS))
 SYNTH_NETLIST := build/synth/$(DESIGN).v
 FLOW_SDC := constraints/flow.sdc
 TREE_HOOKS := flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_reorder.tcl flow/port_buffers.tcl
 ROUTE_HOOKS := flow/global_route_repair.tcl flow/port_buffers.tcl
 FINISH_HOOKS := flow/final_prepare.tcl
+ECO_SCRIPTS := flow/route_eco.tcl flow/port_buffers.tcl $(ROUTED_REPAIR_TCL)
 FLOW_INPUTS := $(SYNTH_NETLIST) $(FLOW_SDC) flow/config.mk \
   $(filter-out $(TREE_HOOKS) $(ROUTE_HOOKS) $(FINISH_HOOKS),$(wildcard flow/*.tcl))
 FLOW_THREADS ?= 8
@@ -33,18 +39,18 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # The stage whose DEF and netlist the checks read
 PLACE_STAGE ?= 3_place
-PLACED_DEF = $(RESULTS)/$(PLACE_STAGE).def
-PLACED_NETLIST = $(RESULTS)/$(PLACE_STAGE).v
+PLACED_DEF = $(call stage_results,$(PLACE_STAGE))/$(PLACE_STAGE).def
+PLACED_NETLIST = $(call stage_results,$(PLACE_STAGE))/$(PLACE_STAGE).v
 
 # Own scan shift simulation and cell report, which use the placed views above
 include tests/scan.mk
 
 .PHONY: help floorplan global-place place placed-views check-floorplan test-check-floorplan early ci signoff-function clean-flow
-.PHONY: cts global-route route finish clock-report test-clock-report layout-image congestion-image signoff-route
+.PHONY: cts global-route route eco finish clock-report test-clock-report layout-image congestion-image signoff-route
 
 help:
 	@echo "Targets: synth floorplan global-place place check-floorplan test-check-floorplan early equivalence bench ci"
-	@echo "         cts global-route route finish clock-report test-clock-report layout-image congestion-image signoff-route"
+	@echo "         cts global-route route eco finish clock-report test-clock-report layout-image congestion-image signoff-route"
 
 # Start the flow afresh from the synthesized netlist whenever a flow input changes.
 # The flow is called with its synthesis outputs marked old, so that it never
@@ -69,14 +75,27 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(TREE_HOOKS)
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_HOOKS)
 	$(FLOW) do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
+	$(FLOW) do-5_2_route
 
-$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb $(FINISH_HOOKS)
-	$(FLOW) do-finish
+# Post-route ECO on the routed database, before fill: repair of slew, capacitance,
+# setup and hold on extracted parasitics, with the touched nets routed again
+$(ECO_RESULTS)/5_2_route.odb: $(RESULTS)/5_2_route.odb $(ECO_SCRIPTS)
+	rm -rf $(FLOW_DIR)/{results,logs,reports,objects}/asap7/$(DESIGN)/eco
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_2_routed.odb
+	cp $(RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	$(FLOW) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_eco run \
+	  > /dev/null
+	@grep -E '^(ECO|Error)' $(FLOW_DIR)/logs/asap7/$(DESIGN)/eco/5_2_eco.log
+	test -s $@
 
-$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
-	$(FLOW) do-gds
+# Fill cells, metal fill, the final report and the GDS, on the ECO's result
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/5_2_route.odb $(FINISH_HOOKS)
+	$(FLOW) FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+	$(FLOW) FLOW_VARIANT=eco do-gds
 
 # Write the DEF and netlist of a stage from its database
 $(RESULTS)/%.def: $(RESULTS)/%.odb
@@ -99,13 +118,15 @@ cts: $(RESULTS)/4_cts.def
 
 global-route: $(RESULTS)/5_1_grt.def
 
-route: $(RESULTS)/5_route.def
+route: $(RESULTS)/5_2_route.def
 
-finish: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
+eco: $(ECO_RESULTS)/5_2_route.odb
+
+finish: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
 
 # Clock tree report of a stage after the tree, in each sign-off mode
 CLOCK_STAGE ?= 6_final
-CLOCK_DEF = $(RESULTS)/$(CLOCK_STAGE).def
+CLOCK_DEF = $(call stage_results,$(CLOCK_STAGE))/$(CLOCK_STAGE).def
 CLOCK_DIR := build/clocks
 CLOCK_MODES := func shift
 CLOCK_REPORT = FLOW_CONFIG=flow/config.mk PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
@@ -141,9 +162,9 @@ IMAGE_DIR := build/images
 LAYOUT_IMAGE = QT_QPA_PLATFORM=offscreen FLOW_CONFIG=flow/config.mk PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   openroad -no_init -exit scripts/layout_image.tcl
 
-layout-image: $(RESULTS)/6_final.def
+layout-image: $(ECO_RESULTS)/6_final.def
 	mkdir -p $(IMAGE_DIR)
-	DEF=$(RESULTS)/6_final.def IMAGE=$(IMAGE_DIR)/$(DESIGN).png $(LAYOUT_IMAGE)
+	DEF=$(ECO_RESULTS)/6_final.def IMAGE=$(IMAGE_DIR)/$(DESIGN).png $(LAYOUT_IMAGE)
 
 congestion-image: $(RESULTS)/5_1_grt.def
 	mkdir -p $(IMAGE_DIR)
@@ -151,7 +172,7 @@ congestion-image: $(RESULTS)/5_1_grt.def
 
 # Timing, electrical and clock checks of the sign-off command on the routed layout
 SIGNOFF_ROUTE_DIR := build/signoff-route
-signoff-route: $(RESULTS)/6_final.def $(RESULTS)/6_final.gds
+signoff-route: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(SIGNOFF_ROUTE_DIR) -j $(FLOW_THREADS)
 
 # SRAM timing views with their power removed, since the specification's macro power is
@@ -188,7 +209,7 @@ EARLY_OPTIONS ?=
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) $(EARLY_OPTIONS)
 
-SIGNOFF_FUNCTION ?= lock,design,bench,mutants
+SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION)
 

@@ -65,8 +65,18 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export SCAN_CHAINS = 16
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/flow_checks.tcl
+# Every switching port gets a buffer; the clock ports get their trees instead
+export PORT_BUFFER_CELL = BUFx3_ASAP7_75t_L
+export PORT_BUFFER_EXCLUDE = clk lite_clk
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/repair.tcl
 export TNS_END_PERCENT = 100
+
+# Electrical repair keeps a share of each slew and capacitance limit in hand, since
+# the routed wires load their drivers more than the estimates do: on the first routed
+# layout, after the flow's repairs on estimated wires, 30 pins were up to 40% over the
+# 320 ps limit once extracted.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
@@ -111,3 +121,9 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 
 # Final report and GDS
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_prepare.tcl
+
+# Post-route ECO
+# Slew and capacitance limits keep this share in hand in the repair on extracted
+# parasitics, for the difference between the flow's extraction and sign-off's.
+export ECO_SLEW_MARGIN = 10
+export ECO_CAP_MARGIN = 10

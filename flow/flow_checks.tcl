@@ -1,5 +1,11 @@
 # Checks after global placement
 
+# Put back the input port buffers that the timing-driven placement took out, and keep
+# every port buffer before any timing repair can take one out
+source [file join [file dirname [info script]] port_buffers.tcl]
+puts "Port buffers inserted: [insert_port_buffers]"
+puts "Port buffers kept: [port_buffers_dont_touch 1]"
+
 source [file join [file dirname [info script]] geometry.tcl]
 
 set block [ord::get_db_block]

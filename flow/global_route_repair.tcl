@@ -8,8 +8,11 @@ source [file join [file dirname [info script]] port_buffers.tcl]
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair slew, capacitance, setup and hold
+# Repair slew and capacitance with the port buffers free to be resized, then setup
+# and hold with them kept
+port_buffers_dont_touch 0
 repair_design_helper
+port_buffers_dont_touch 1
 repair_timing_helper
 
 # Legalize and route the changed nets again

@@ -178,6 +178,8 @@ dict for {chain flops} $chains {
         break
       }
       set input_net [[lindex [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+      # The old port buffer is marked dont_touch from placement on
+      $driver setDoNotTouch 0
       odb::dbInst_destroy $driver
       odb::dbNet_destroy $old_net
       incr removed

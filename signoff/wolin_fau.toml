@@ -7,9 +7,10 @@ design = "design.json"
 related_clocks = [["clk", "lite_clk"]]
 
 [files]
+# The final layout is that of the post-route ECO, which runs as a flow variant of its own
 synth = "build/synth/wolin_fau.v"
-def = "build/flow/results/asap7/wolin_fau/base/6_final.def"
-gds = "build/flow/results/asap7/wolin_fau/base/6_final.gds"
+def = "build/flow/results/asap7/wolin_fau/eco/6_final.def"
+gds = "build/flow/results/asap7/wolin_fau/eco/6_final.gds"
 
 # Modes, functional first
 [[mode]]
