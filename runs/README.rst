@@ -77,6 +77,17 @@ over the whole core, marked "whole core".
      - 1,888 tracks on 1,610 edges after global routing
      - 0 (router); sign-off drc passes
      - 54.3%
+   * - `post-route ECO <eco_route.rst>`__
+     - 06d894e (RTL of fcdf469)
+     - GDS after the ECO, whole sign-off run
+     - 2
+     - 76,900
+     - +12.8 (sign-off, func SS, extracted)
+     - 0
+     - +7.6 (FF)
+     - 2,975 tracks on 2,245 edges after global routing
+     - 0 (router); sign-off drc passes
+     - 54.1%
 
 The throughput figure comes from the bench, not from a layout: 30.39 cycles a product at
 three lanes and 45.01 at two (RTL of 0fb32c1), 45.05 at two after the timing fixes (RTL of
