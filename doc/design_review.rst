@@ -9,9 +9,8 @@ specification, except where the fix column says otherwise.
 
 The last column names the bench run, sign-off check or make target that covers the
 case. Bench runs are named by their plusargs, as in ``test=workload``. Layout figures
-come from the first routed layout (commit 41fa982) and the whole sign-off run on it
-(``make signoff``). That run did not complete the routing, clocks, sdc, constrained and
-exceptions checks, and a row that rests on one of them says it is open.
+come from the routed layout after the post-route ECO (commit 06d894e) and the whole
+sign-off run on it (``make signoff``), which passed every check of the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -46,7 +45,7 @@ exceptions checks, and a row that rests on one of them says it is open.
      - 3,052 SRAM inputs each need 50 ps of hold. With macro clocks balanced to the registers or behind them, each needs 3 to 5 buffers at FF, 9,000 to 15,000 cells against about 7,000 for all repair and clock buffers.
      - high
      - Each macro's clock pin is hung on the register tree 40 ps ahead of its drivers. HB delay cells are allowed. LANES is set from the first placed cell count.
-     - ``make clock-report`` and the sign-off slack check on the first routed layout. At SS the SRAM clock pins arrive at 103.5 to 142.1 ps and the registers at 159.5 to 202.8 ps, and the worst hold slack is +7.7 ps at FF. Hold repair added 3,217 buffers after the tree and 4,303 after global routing, 7,520 in all, which is above the 7,000 expected here for all repair and clock buffers. LANES = 2 was set from the placed cell count (``make place``). The sign-off clocks check is open.
+     - ``make clock-report`` and the sign-off slack and clocks checks on the routed layout. At SS the SRAM clock pins arrive at 87.3 to 143.0 ps and the registers at 143.5 to 197.7 ps, and the worst hold slack is +7.6 ps at FF. Hold repair added 4,187 buffers after the tree and 3,271 after global routing, 7,458 in all, which is above the 7,000 expected here for all repair and clock buffers. LANES = 2 was set from the placed cell count (``make place``).
    * - 6
      - 136 / 3 = 45.3 cycles a product already exceeds 45, and load gaps and pass tails add more. Measured over one fold, the figure passes while the slice never sustains it.
      - medium
@@ -61,27 +60,27 @@ exceptions checks, and a row that rests on one of them says it is open.
      - The fakeram Liberty files carry about 3 mW a macro of their own. Adding 2.0 and 1.2 mW on top gives 63 mW of SRAM power instead of 24.4 mW.
      - medium
      - Power and drop use a run-time copy of those files with the power groups removed. ``macro_power_mw`` must read 24.4 mW.
-     - the sign-off power check on the first routed layout, which reports 24.4 mW of SRAM power beside 16.8 mW of standard cells
+     - the sign-off power check on the routed layout, which reports 24.4 mW of SRAM power beside 16.5 mW of standard cells
    * - 9
      - With ``scan_en`` held at 1, ASAP7 clock gates pass no edge in the timer, so the flow repairs no shift hold on gated registers and sign-off then finds it.
      - medium
      - The flow constraints leave ``scan_en`` and ``test_mode`` free. Only the sign-off constraints of each mode set them.
-     - the sign-off slack check in shift mode at SS and FF, with no failing path on the first routed layout
+     - the sign-off slack check in shift mode at SS and FF, with no failing path on the routed layout
    * - 10
      - A 16 um M9 pad exceeds the deck's 2 um width limit, joins the VDD and VSS straps, and pads at y = 117 to 133 um reach 5 um into the keep-out at H = 192 um.
      - medium
      - No pad is drawn. The feed points are the own-rail M9 strap segments inside each 16 um footprint, clipped at the keep-out edge.
-     - the bump map written by ``make floorplan``, and the sign-off drc, lvs and ir checks, which pass on the first routed layout
+     - the bump map written by ``make floorplan``, and the sign-off drc, lvs and ir checks, which pass on the routed layout
    * - 11
      - Sign-off's ``utilisation_pct`` divides by the whole core and reads about 49% for the planned outline.
      - medium
      - None. The keep-out can hold no cells, so the specification's utilization is taken over the core less the keep-out, and the project measures it with its own check.
-     - ``make check-floorplan`` (53.5% at the first placement at LANES = 3, 54.3% on the first routed layout), and ``make test-check-floorplan``
+     - ``make check-floorplan`` (53.5% at the first placement at LANES = 3, 54.3% on the first routed layout, 54.1% after the post-route ECO), and ``make test-check-floorplan``
    * - 12
      - Shift sign-off with ``scan_en`` = 1 stops the clock at every clock gate, so every register behind one is unclocked, and capture is timed in neither mode.
      - high
      - The shift constraints set only ``test_mode`` = 1 and leave ``scan_en`` free, which times shift and capture at the shift clock. With ``scan_en`` held at 1, 8,183 endpoints of the synthesized netlist lose their clock.
-     - the sign-off constrained check in both modes, which passes in ``make early`` on the placed design in CI and is open on the first routed layout
+     - the sign-off constrained check in both modes, which passes in ``make early`` on the placed design in CI and on the routed layout
    * - 13
      - The next window's vectors can overwrite banks that the running pass still reads.
      - high
@@ -106,14 +105,14 @@ exceptions checks, and a row that rests on one of them says it is open.
      - The core reset synchronizer drove about 16,000 loads directly, which put −57 ps on the ``m_axis_tvalid`` path after placement.
      - medium
      - The synchronizer output loads ``core_reset_state`` for the core and two low-load copies that gate the west and east handshakes. The core reset now takes effect and ends one edge later, and the first transfer completes on the 4th edge after ``rst_n`` rises (interface, Resets).
-     - ``test=reset_core``, ``test=reset_both``, ``test=reset_done`` (first transfer on the 4th edge), and the sign-off slack check, whose worst func setup slack on the first routed layout is +13.9 ps
+     - ``test=reset_core``, ``test=reset_both``, ``test=reset_done`` (first transfer on the 4th edge), and the sign-off slack check, whose worst func setup slack on the routed layout is +12.8 ps
    * - 18
      - The first placements missed setup by 90 ps at LANES = 3 and 99.6 ps at LANES = 2.
      - high
      - The modular adder was rebalanced into two stages, which doubled its registers, and the word multiplier gained a register stage. The throughput figure moved from 45.01 to 45.05, and back to 44.80 once the vector banks reopen when the walk is done.
-     - ``montgomery_lane_tb``, ``modular_adder_tb``, ``test=workload``, and the sign-off slack check, with no negative slack on the first routed layout
+     - ``montgomery_lane_tb``, ``modular_adder_tb``, ``test=workload``, and the sign-off slack check, with no negative slack on the routed layout
    * - 19
      - The flow timed ``scan_en`` at the functional 380 ps budget into every scan and SRAM enable pin, which made it the worst start point into the macros, although the functional mode holds it at 0 and the shift mode times it at 10 ns.
      - low
      - The flow constraints time ``scan_en`` from a 3 ns input delay with a multicycle setup of 10 and hold of 9 core periods, which leaves 6.4 ns against the shift mode's 7 ns.
-     - the sign-off slack check in shift mode, whose worst setup slack on the first routed layout is +567 ps
+     - the sign-off slack check in shift mode, whose worst setup slack on the routed layout is +531 ps

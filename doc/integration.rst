@@ -8,9 +8,10 @@ north-east corner left empty for the chip's process monitor. Its ports, register
 stream formats and reset behaviour are given in the *Wolin-FAU interface*. This page
 gives what you need to place, clock, power and test the block.
 
-Figures that depend on the layout come from the first routed layout (commit 41fa982)
-and the whole sign-off run on it (``make signoff``). That layout is not signed off,
-and what remains open is listed at the end of this page.
+Figures that depend on the layout come from the routed layout after the post-route ECO
+(commit 06d894e) and the whole sign-off run on it (``make signoff``), which passed every
+check of the sign-off command. What remains open for an integrator is listed at the end
+of this page.
 
 Views
 -----
@@ -316,7 +317,7 @@ whole M9 strap of each rail, centred 3.125 um either side of the bump centre.
 The block's grid is sized so that the static drop, from the bumps down, stays within 3%
 of the supply on each rail (19 mV) at 1.25 times the power of the sustained workload.
 The drop from the package to the bumps is not in this figure. The sign-off power and ir
-checks give the following for the first routed layout, at TT over the busy window of
+checks give the following for the routed layout, at TT over the busy window of
 the sustained workload.
 
 .. list-table::
@@ -325,17 +326,17 @@ the sustained workload.
    * - figure
      - value
    * - standard-cell power
-     - 16.8 mW
+     - 16.5 mW
    * - SRAM power (estimate)
      - 24.4 mW
    * - total
-     - 41.2 mW
+     - 40.9 mW
    * - static drop at that power, VDD / VSS
-     - 9.4 / 10.7 mV
+     - 9.3 / 10.7 mV
    * - static drop at 1.25 times that power, VDD
-     - 11.8 mV at (77.3, 140.7) um
+     - 11.6 mV at (68.96, 123.39) um
    * - static drop at 1.25 times that power, VSS
-     - 13.3 mV at (16.6, 23.1) um
+     - 13.3 mV at (16.62, 23.09) um
 
 Both rails stay within that limit.
 
@@ -373,7 +374,7 @@ The block has full scan with 16 chains of balanced length.
 Shift on ``clk`` at 100 MHz. Each scan flip-flop passes on the inverse of what it holds,
 so a chain's output is its input inverted once for every flip-flop of the chain. The
 SRAMs are not on the chains, and their contents are not tested by scan. The two reset
-synchronizers are not on the chains either. The first routed layout has 17,941 scan
+synchronizers are not on the chains either. The routed layout has 17,941 scan
 flip-flops, 1,121 or 1,122 a chain, so a full shift takes 1,122 cycles. The order of
 every chain is in ``scan_chains.txt``. The shift simulation of the final netlist
 passes through all 16 chains (``make scan-shift``).
@@ -394,9 +395,5 @@ Open items
 
    * - item
      - checked by
-   * - slew at 30 pins over the 320 ps limit at SS, which needs a repair stage after detailed routing
-     - sign-off electrical check
-   * - sign-off routing, clocks, sdc, constrained and exceptions checks on the routed layout
-     - ``make signoff``
    * - abstract, timing views and parasitics
      - no make target yet

@@ -27,6 +27,17 @@ The sizing parameter is ``LANES``, the number of Montgomery lanes. It is 2, the
 default in the top module, for the reasons given under Sizing. Figures in this document
 are for 2 lanes unless a run at 3 lanes is named.
 
+RTL and outline freeze
+^^^^^^^^^^^^^^^^^^^^^^
+
+The RTL is frozen at commit fcdf469, the last commit that changed the RTL files and the
+design description: the layouts and sign-off runs recorded since then are of that RTL.
+The outline is fixed at 307.80 × 205.20 um, a die area of 63,160 um², the 3:2 outline
+that 54% utilization gives from the routed cell area (see Floorplan, Outline). From
+here on, an RTL change needs a reason from a sign-off report, a review finding or a
+failing test, named in its commit, and the continuous integration run includes the
+coverage check.
+
 Window sequence
 ---------------
 
@@ -385,8 +396,9 @@ To close the setup misses of those placements, the modular adder was rebalanced 
 the two stages described above, which doubled its registers, and the word multiplier
 gained a register stage in its reduction tree. Synthesis at LANES = 2 then gives
 60,101 cells, of which 17,944 are flip-flops, and placement gives 73,645 cells (RTL of
-dd6e7c5). The clock tree and hold repair bring the first routed layout (commit 41fa982)
-to 76,898 placed cells, taps excluded. That is well above 50,000, but a third lane
+dd6e7c5). The clock tree, hold repair and the post-route ECO bring the routed layout
+(commit 06d894e) to 76,900 placed cells, taps excluded (76,898 on the first routed
+layout, commit 41fa982). That is well above 50,000, but a third lane
 would add more, so LANES = 2 is still the nearest.
 
 Throughput
@@ -767,7 +779,7 @@ final layout. The outline is fixed from here on.
    * - keep-out
      - (230.85, 136.62) to (307.80, 205.20) um, 76.95 × 68.58 um
    * - utilization over the core less the keep-out, ``make check-floorplan`` on the routed layout at LANES = 2 (taps included)
-     - 54.3%
+     - 54.3% on the first routed layout, 54.1% after the post-route ECO (commit 06d894e)
    * - sign-off ``utilisation_pct`` over the whole core, for that layout
      - about 50%
 
@@ -868,8 +880,8 @@ leave registers directly, keep ample setup slack. The platform's HB delay cells 
 used for the hold repair that remains.
 
 The tree is built on LVT buffers from BUFx4f to BUFx16f. ``make clock-report`` gives
-the insertion delay, skew and slew of each tree in each sign-off mode. On the first
-routed layout (commit 41fa982) it reads as follows, in ps.
+the insertion delay, skew and slew of each tree in each sign-off mode. On the routed
+layout after the post-route ECO (commit 06d894e) it reads as follows, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -881,45 +893,66 @@ routed layout (commit 41fa982) it reads as follows, in ps.
      - SRAM clock pins
    * - ``clk``, SS
      - 17,042
-     - 159.5 / 181.5 / 202.8
-     - 43.3
-     - 103.5 to 142.1
+     - 143.5 / 176.8 / 197.7
+     - 54.3
+     - 87.3 to 143.0
    * - ``clk``, FF
      - 17,042
-     - 92.5 / 106.6 / 117.7
-     - 25.1
-     - 59.6 to 82.5
+     - 82.8 / 103.6 / 115.5
+     - 32.7
+     - 49.8 to 82.4
    * - ``lite_clk``, SS
      - 903
-     - 171.8 / 180.6 / 182.9
-     - 11.1
+     - 155.7 / 164.5 / 167.0
+     - 11.3
      -
    * - ``lite_clk``, FF
      - 903
-     - 101.6 / 106.6 / 108.0
-     - 6.4
+     - 92.5 / 97.5 / 99.0
+     - 6.5
      -
    * - ``scan_clk``, SS (shift mode)
-     -
-     -
-     - 61.0
-     -
+     - 17,945
+     - 141.7 / 175.4 / 197.7
+     - 56.0
+     - 87.3 to 143.0
    * - ``scan_clk``, FF (shift mode)
-     -
-     -
-     - 32.9
-     -
+     - 17,945
+     - 82.8 / 102.9 / 115.5
+     - 32.7
+     - 49.8 to 82.4
 
 The SRAM clock pins arrive ahead of every register, as the hold scheme above requires.
-The mean insertion delays of the two functional trees agree within 1 ps at both
-corners. The worst slew at a clock tree pin is 45.4 ps at SS and 23.0 ps at FF, both at
-``u_z2_bank1_u_macro_clock_buffer/Y``. Neither mode's constraints set a clock slew limit
-(``set_max_transition -clock_path``), so the clock report holds these slews to no limit.
+The two-stage delay chain ahead of the lite clock mux matches lite_clk to clk there
+within 5.5 ps by the tree builder's estimate; on the routed layout the mean insertion
+delay of the lite registers is 12.3 ps below that of the core registers at SS and 6.1 ps
+at FF, inside the core tree's own spread, so paths between the domains see no more skew
+than paths within one. (The first routed layout matched them within 1 ps.) The worst
+slew at a clock tree pin is 45.3 ps at SS and 22.9 ps at FF. Neither mode's constraints
+set a clock slew limit (``set_max_transition -clock_path``), so the clock report holds
+these slews to no limit; the sign-off clocks check holds them to 60 ps at TT, where the
+worst is 34.3 ps.
 
-Hold repair inserted 3,217 buffers after the tree and 4,303 more after global routing,
-7,520 in all. The chains are reordered by clock leaf after the tree, because chains
+Hold repair inserted 4,187 buffers after the tree and 3,271 more after global routing,
+7,458 in all. The chains are reordered by clock leaf after the tree, because chains
 stitched by location before it joined flip-flops on distant leaves and needed far more
 hold buffers.
+
+Routing and the post-route ECO
+------------------------------
+
+Signals are routed on M2 to M7 and reach the cells' pins on M1 through vias. M8 and M9
+carry only the power grid. The repairs before routing keep 20% of each slew and
+capacitance limit in hand, because extracted wires load their drivers more than the
+estimates do.
+
+After detailed routing, an ECO stage repairs the layout on extracted parasitics
+(``make eco``). It buffers and resizes for slew, capacitance, setup and hold, routes the
+touched nets again and extracts again, in rounds, and takes back a round that loses.
+The buffers at the ports are resized there but never removed, and the stage fails if a
+port loses its buffer. Fill cells, metal fill, the final report and the GDS merge follow
+the ECO. The platform's technology LEF has no antenna rules, so the router's antenna
+check reports no violation and sign-off has no antenna check to run.
 
 Power grid and bumps
 --------------------
@@ -1030,7 +1063,7 @@ DFFHQNx flip-flop is swapped for the SDFHx flip-flop of the same drive, with SE 
 ``scan_en``. After the first global placement the chains are stitched by location, and
 the chain list is written to the flow's results folder (``scan_chains.txt``). The first
 placement at LANES = 3 had 17,688 scan flip-flops, 1,105 or 1,106 a chain. The first
-routed layout at LANES = 2 (commit 41fa982) has 17,941 scan flip-flops, 1,121 or 1,122
+routed layouts at LANES = 2 (commits 41fa982 and 06d894e) have 17,941 scan flip-flops, 1,121 or 1,122
 a chain, so a full shift takes 1,122 cycles, or 11.2 us at 100 MHz. The clock tree
 stage reorders each chain by clock leaf and rewrites the chain list.
 
@@ -1130,7 +1163,7 @@ crossings, and closes timing, layout, power, drop, DRC and LVS. Coverage passes.
 mutant run before ``test=registers`` with ``test_mode=1`` was added caught 25 of 30
 mutants, below the check's 85%, while the control-logic set passed. The survivors
 include a stage of the E-bank hazard that two lanes cannot reach. With the test-mode run
-in place, the mutant check passed in the whole sign-off run on commit 41fa982.
+in place, the mutant check passed in the whole sign-off run on commit 06d894e.
 
 The project's own checks cover what the sign-off command does not measure.
 
@@ -1169,9 +1202,10 @@ command on the routed layout.
 Where the figures come from
 ---------------------------
 
-Layout figures are from the first routed layout (commit 41fa982) and the whole
-sign-off run on it (``make signoff``). That run did not complete the routing, clocks,
-sdc, constrained and exceptions checks, so every figure that rests on them is open.
+Layout figures are from the routed layout of commit 06d894e, after the post-route ECO,
+and the whole sign-off run on it (``make signoff``, run record *Post-route ECO and the
+whole sign-off run*). That run passed
+every check of the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -1181,15 +1215,15 @@ sdc, constrained and exceptions checks, so every figure that rests on them is op
      - status
      - measured by
    * - placed cells, taps excluded
-     - 76,898
+     - 76,900
      - above the estimate of about 50,000
      - ``make cell-report``
    * - outline
-     - 307.8 × 205.2 um
-     - fixed
+     - 307.8 × 205.2 um, 63,160 um²
+     - frozen
      - ``make floorplan``
    * - utilization over the core less the keep-out
-     - 54.3%
+     - 54.1%
      - meets 54% ± 2
      - ``make check-floorplan``
    * - product cycles
@@ -1201,31 +1235,31 @@ sdc, constrained and exceptions checks, so every figure that rests on them is op
      - meets the limit of 128
      - ``montgomery_lane_tb``
    * - worst setup slack, func at SS, extracted
-     - +13.9 ps
-     - met, with the sdc, constrained and exceptions checks open
+     - +12.8 ps
+     - met
      - sign-off slack check
    * - worst hold slack, func at FF
-     - +7.7 ps
-     - met, as above
+     - +7.6 ps
+     - met
      - sign-off slack check
    * - worst setup slack, shift at SS
-     - +567 ps, no failing hold path
-     - met, as above
+     - +531 ps, no failing hold path
+     - met
      - sign-off slack check
-   * - slew at SS, 320 ps limit
-     - 30 pins over, worst 448 ps at ``_093306_/B2`` (10 pins over at TT)
-     - open, needs a repair stage after detailed routing
+   * - slew, capacitance, port buffers
+     - no pin over a limit at SS, TT or FF in either mode, a buffer at every switching port
+     - met
      - sign-off electrical check
    * - insertion delay, skew, clock slew
-     - see Clock tree
-     - measured, sign-off clocks check open
-     - ``make clock-report``
+     - see Clock tree; port skew 32.5 ps, clock-pin slew 34.3 ps at TT
+     - met
+     - ``make clock-report``, sign-off clocks check
    * - hold buffers
-     - 3,217 after the tree, 4,303 after global routing
+     - 4,187 after the tree, 3,271 after global routing
      - measured
      - ``make cts``, ``make global-route``
    * - standard-cell power at TT over the workload's busy window
-     - 16.8 mW
+     - 16.5 mW
      - estimate
      - sign-off power check
    * - SRAM power
@@ -1233,18 +1267,22 @@ sdc, constrained and exceptions checks, so every figure that rests on them is op
      - estimate, reported by the power check
      - sign-off power check (``macro_power_mw``)
    * - drop at the workload's power, VDD / VSS
-     - 9.4 / 10.7 mV (1.34% / 1.53%)
+     - 9.3 / 10.7 mV (1.33% / 1.52%)
      - meets 2.17% a rail, an estimate through the SRAM power
      - sign-off ir check
    * - drop at 1.25 times the workload's power, VDD / VSS
-     - 11.8 mV at (77.3, 140.7) um, 13.3 mV at (16.6, 23.1) um
+     - 11.6 mV at (68.96, 123.39) um, 13.3 mV at (16.62, 23.09) um
      - meets 19 mV, an estimate
      - ``make ir-report``
    * - SLVT share
-     - 6.1%
+     - 9.1%
      - meets at most 25%
      - ``make cell-report``
    * - scan chains
      - 16 of 1,121 to 1,122 flip-flops
      - shift passes on the final netlist
      - ``make scan-shift``
+   * - lines and branches covered
+     - 100% and 99.4%
+     - meets 90%
+     - sign-off coverage check
