@@ -68,7 +68,8 @@
       "+test=reset_lite",
       "+test=reset_both",
       "+test=reset_done",
-      "+test=registers +test_mode=1"
+      "+test=registers +test_mode=1",
+      "+test=corners"
     ],
     "timescale": "1ns/1ps"
   },

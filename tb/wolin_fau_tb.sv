@@ -24,6 +24,8 @@ module wolin_fau_tb;
 
   localparam int SLOT_ORDER = 3;
   localparam int SLOTS = 4;
+  // Window that the bench builds itself, after the four read from tests/cases
+  localparam int SLOT_CARRY = 4;
 
   // Registers
   localparam logic [11:0] REG_ID = 12'h000;
@@ -74,10 +76,18 @@ module wolin_fau_tb;
   // Edge after a reset pin rises on which a held transfer completes, the first being edge 1
   localparam int CORE_FIRST_TRANSFER_EDGE = 4;
   localparam int LITE_FIRST_TRANSFER_EDGE = 3;
+  // Edge after rst_n falls on which the core reset takes effect
+  localparam int CORE_RESET_EDGE = 3;
 
   localparam int ROWS = 128;
   localparam int ELEMENTS = 256;
   localparam int FOLD_RESULTS = ELEMENTS + ROWS;
+
+  // Field and lane timing
+  localparam logic [255:0] MODULUS = 256'h40000000000000000000000000000000224698fc0994a8dd8c46eb2100000001;
+  localparam logic [255:0] MONTGOMERY_ONE = 256'd0 - MODULUS * 3;
+  localparam int RESTART_INTERVAL = 88;
+  localparam int CHAIN_WINDOW = 78;
 
   // Ports
   logic clk;
@@ -174,7 +184,7 @@ module wolin_fau_tb;
   longint watchdog_cycles = 400000;
   int errors = 0;
 
-  logic [255:0] store [0:SLOTS*CASE_WORDS-1];
+  logic [255:0] store [0:(SLOTS+1)*CASE_WORDS-1];
 
   // Report
   function automatic void note(input string message);
@@ -215,6 +225,36 @@ module wolin_fau_tb;
 
   function automatic int random_below(input int limit);
     return int'(next_random() % limit);
+  endfunction
+
+  function automatic logic [255:0] random_word();
+    logic [255:0] word;
+    for (int k = 0; k < 8; k++)
+      word[32*k +: 32] = next_random();
+    return word;
+  endfunction
+
+  // Field arithmetic on words below q
+  function automatic logic [255:0] add_mod(input logic [255:0] a, input logic [255:0] b);
+    logic [256:0] sum = {1'b0, a} + {1'b0, b};
+    if (sum >= {1'b0, MODULUS})
+      sum -= {1'b0, MODULUS};
+    return sum[255:0];
+  endfunction
+
+  function automatic logic [255:0] sub_mod(input logic [255:0] a, input logic [255:0] b);
+    return (a >= b) ? a - b : a + (MODULUS - b);
+  endfunction
+
+  // Halve modulo q 256 times, which takes a word out of Montgomery form
+  function automatic logic [255:0] from_montgomery(input logic [255:0] value);
+    logic [256:0] x = {1'b0, value};
+    for (int k = 0; k < 256; k++) begin
+      if (x[0])
+        x += {1'b0, MODULUS};
+      x >>= 1;
+    end
+    return x[255:0];
   endfunction
 
   // Case data
@@ -303,6 +343,11 @@ module wolin_fau_tb;
   int t_rows_out = 0;
   int commit_rows_out = 0;
   int fold_results_out = 0;
+  int t_beat_index = 0;
+  logic [255:0] e_running [ROWS];
+  int w_rows_out = 0;
+  longint w2_accept_cycle [ELEMENTS];
+  longint w_out_cycle [ELEMENTS];
   logic [31:0] last_commit_index = '0;
   longint last_result_cycle = 0;
   longint stream_accepted = 0;
@@ -358,6 +403,24 @@ module wolin_fau_tb;
     fold_e = early_e;
     early_e = 0;
     fold_results_out = 0;
+    w_rows_out = 0;
+    for (int i = 0; i < ROWS; i++)
+      e_running[i] = case_word(slot, OFFSET_E + i);
+  endfunction
+
+  // Add mont(r, T) to the E row that a T beat updates. The case gives that product for each of
+  // its T values as E'[k] - E[k], so a T beat may carry any T of the case.
+  function automatic logic [255:0] update_e(input int row, input logic [255:0] data);
+    int source = -1;
+    for (int k = 0; k < ROWS && source < 0; k++)
+      if (case_word(pass_slot, OFFSET_T + k) == data)
+        source = k;
+    if (source < 0) begin
+      fail($sformatf("T beat for row %0d carries a value that is not a T of case %0d", row, pass_slot));
+      return '0;
+    end
+    e_running[row] = add_mod(e_running[row], sub_mod(case_word(pass_slot, OFFSET_E_PRIME + source), case_word(pass_slot, OFFSET_E + source)));
+    return e_running[row];
   endfunction
 
   function automatic void end_pass();
@@ -368,7 +431,7 @@ module wolin_fau_tb;
   endfunction
 
   // Check an accepted input beat against the open and closed destinations
-  function automatic void accept_beat(input logic [2:0] dest, input logic [255:0] data);
+  function automatic void accept_beat(input logic [2:0] dest, input logic last, input logic [255:0] data);
     stream_accepted++;
     last_accept_cycle = cycle;
     if (stream_accepted == mark_watch)
@@ -396,15 +459,17 @@ module wolin_fau_tb;
           DEST_W2: begin
             if (fold_w1 < ELEMENTS)
               closed_accept($sformatf("W2 beat accepted after only %0d W1 elements", fold_w1));
-            if (fold_w2 < ELEMENTS)
+            if (fold_w2 < ELEMENTS) begin
               out_expected.push_back({KIND_W, fold_w2 == ELEMENTS - 1, case_word(pass_slot, OFFSET_W_PRIME + fold_w2)});
+              w2_accept_cycle[fold_w2] = cycle;
+            end
             fold_w2++;
           end
           DEST_T: begin
             if (fold_e < ROWS)
               closed_accept($sformatf("T beat accepted after only %0d E elements", fold_e));
             if (fold_t < ROWS)
-              out_expected.push_back({KIND_E, fold_t == ROWS - 1, case_word(pass_slot, OFFSET_E_PRIME + fold_t)});
+              out_expected.push_back({KIND_E, t_beat_index == ROWS - 1, update_e(t_beat_index, data)});
             fold_t++;
           end
           DEST_Z2, DEST_COEF:
@@ -423,6 +488,10 @@ module wolin_fau_tb;
           early_e++;
       end
     endcase
+
+    // Step the T beat index, which tlast also returns to 0
+    if (dest == DEST_T)
+      t_beat_index = (last || t_beat_index == ROWS - 1) ? 0 : t_beat_index + 1;
   endfunction
 
   function automatic void take_output();
@@ -439,6 +508,10 @@ module wolin_fau_tb;
       assert (m_axis_tlast == (t_rows_out == ROWS - 1))
         else protocol_error($sformatf("T row %0d left with tlast %0d", t_rows_out, m_axis_tlast));
       t_rows_out++;
+    end
+    if (m_axis_tuser == KIND_W && w_rows_out < ELEMENTS) begin
+      w_out_cycle[w_rows_out] = cycle;
+      w_rows_out++;
     end
     if (m_axis_tuser == KIND_W || m_axis_tuser == KIND_E) begin
       fold_results_out++;
@@ -483,6 +556,7 @@ module wolin_fau_tb;
                        s_axis_tready, m_axis_tvalid, commit_valid));
       flush_scoreboard();
       early_e = 0;
+      t_beat_index = 0;
     end
     if (core_checked)
       assert (!$isunknown({s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser, commit_valid}))
@@ -499,7 +573,7 @@ module wolin_fau_tb;
 
     // Score the transfers of this edge, judging none before reset has acted
     if (s_axis_tvalid && s_axis_tready && core_sync3 && core_checked)
-      accept_beat(s_axis_tuser, s_axis_tdata);
+      accept_beat(s_axis_tuser, s_axis_tlast, s_axis_tdata);
     if (m_axis_tvalid && m_axis_tready && core_sync3 && core_checked)
       take_output();
     if (commit_valid && commit_ready && core_sync3 && core_checked)
@@ -1383,30 +1457,47 @@ module wolin_fau_tb;
     write_expect(REG_IRQ_ENABLE, 32'h0, 4'hF, OKAY, "latency probe");
     latency = int'(write_handshake_cycle - start);
     note($sformatf("reset_core: CONTROL is taken %0d cycles after it is presented", latency));
-    for (int offset = -2; offset <= 5; offset++) begin
+    for (int offset = -4; offset <= 5; offset++) begin
       string what = $sformatf("reset_core: rst_n %0d cycles from the CONTROL handshake", offset);
+      int effect_edge = offset + CORE_RESET_EDGE;
       note(what);
       refill_entries(slot);
       @(posedge lite_clk);
       start = cycle;
       fork
         begin
-          automatic int delay = latency + offset;
+          automatic int delay = 4 + latency + offset;
           repeat (delay) @(posedge clk);
           @(negedge clk);
           core_reset_now(4);
         end
       join_none
+      repeat (4) @(posedge clk);
       lite_write_issue(REG_CONTROL, 32'd1, 4'hF);
-      if (write_handshake_cycle != start + latency)
+      if (write_handshake_cycle != start + 4 + latency)
         fail($sformatf("CONTROL taken on cycle %0d, not %0d, so the sweep point is not where intended",
-                       write_handshake_cycle, start + latency));
+                       write_handshake_cycle, start + 4 + latency));
       begin_cross(slot);
       lite_write_response(response);
-      if (response !== OKAY)
+      if (response === 2'bxx)
+        fail("CONTROL during rst_n got no response");
+      else if (effect_edge < 0 && response !== SLVERR)
+        fail($sformatf("CONTROL with the core already in reset answered %0d", response));
+      else if (effect_edge > 0 && response !== OKAY)
         fail($sformatf("CONTROL during rst_n answered %0d", response));
       repeat (16) @(posedge clk);
-      settle_start(slot, what);
+
+      // A reset that takes effect on or before the handshake edge meets the start before the core has
+      // taken it, so no pass may run once the reset has ended. Either answer is allowed on that edge.
+      if (effect_edge <= 0) begin
+        note($sformatf("%s: reset in effect before the core can take the start", what));
+        flush_scoreboard();
+        read_expect(REG_STATUS, 32'h0, 32'h3, OKAY, {what, ", idle after the reset"});
+        repeat (1500) @(posedge clk);
+        read_expect(REG_STATUS, 32'h0, 32'h3, OKAY, {what, ", still idle"});
+        read_expect(REG_IRQ_STATUS, 32'h0, 32'h3, OKAY, {what, ", no done flag"});
+      end else
+        settle_start(slot, what);
     end
   endtask
 
@@ -1593,6 +1684,94 @@ module wolin_fau_tb;
     end
   endtask
 
+  // Build a window of single unit C entries whose rows end in the subtraction a - (a + d), with d
+  // below 2^64. Its result q - d borrows through a long run of equal bits above bit 128, which random
+  // operands almost never reach. U1 is one in Montgomery form, so u1*CZ2 = CZ2 = a + d.
+  function automatic void build_carry_window();
+    int base = SLOT_CARRY * CASE_WORDS;
+    for (int k = 0; k < CASE_WORDS; k++)
+      store[base + k] = '0;
+    for (int i = 0; i < ROWS; i++) begin
+      logic [255:0] value = random_word() >> 2;
+      logic [255:0] step = {192'd0, next_random(), next_random() | 32'd1};
+      if (value == '0)
+        value = 256'd1;
+      store[base + OFFSET_Z1 + i] = MODULUS - value;
+      store[base + OFFSET_Z2 + i] = value + step;
+      store[base + OFFSET_T + i] = MODULUS - step;
+      store[base + OFFSET_COMMIT + i] = from_montgomery(MODULUS - step);
+    end
+
+    // Row i is one unit entry of matrix C on column i, four entries a beat
+    for (int beat = 0; beat < ROWS / 4; beat++)
+      for (int k = 0; k < 4; k++)
+        store[base + OFFSET_ENTRIES + beat][64*k +: 64] = {45'd0, 1'b1, 1'b1, 1'b1, 6'd0, 2'd2, 8'(4 * beat + k)};
+    store[base + OFFSET_CHUNKS] = 256'(ROWS / 4);
+    store[base + OFFSET_INFO] = {160'd0, 32'(4 * ROWS), 16'd1, 16'd0, 32'hFFFFFFC0};
+    store[base + OFFSET_U1] = MONTGOMERY_ONE;
+  endfunction
+
+  task automatic test_corners();
+    int slot = 0;
+    longint mark;
+    int first_spacing = 64;
+    int chain_groups = CHAIN_WINDOW - first_spacing + 1;
+    watchdog_cycles = 120000;
+
+    // Cross-term pass on the built window, with the commit index wrapping at row 64
+    note("corners: cross-term pass with long borrow runs in the last subtraction of each row");
+    build_carry_window();
+    mark = push_cross_inputs(SLOT_CARRY);
+    setup_cross(SLOT_CARRY);
+    wait_accepted(mark, "carry window load");
+    control_write(32'd1, SLOT_CARRY, OKAY, "carry window start");
+    wait_pass_end("carry window cross-term pass");
+    take_done(IRQ_CROSS, 1'b0, "carry window done");
+
+    // Send T[5] with tlast first, so the beat after it is row 0 again. Both products for E row 0
+    // come from idle lanes one cycle apart, and the second must read E[0] after the first has written it.
+    note("corners: fold with an early tlast on T, so that E row 0 is updated twice back to back");
+    setup_fold(slot);
+    control_write(32'd2, slot, OKAY, "fold");
+    push_vector(slot, OFFSET_W1, ELEMENTS, DEST_Z1);
+    push_vector(slot, OFFSET_E, ROWS, DEST_E);
+    push_beat(case_word(slot, OFFSET_T + 5), DEST_T, 1'b1);
+    for (int k = 0; k < ROWS - 1; k++)
+      push_beat(case_word(slot, OFFSET_T + k), DEST_T, k == ROWS - 2);
+
+    // Offer both lanes their second W2 beat late in the chaining window, 64 to 78 cycles after the
+    // first, with the lanes idle before each group
+    note("corners: W2 beats offered late in each lane's chaining window");
+    for (int group = 0; group < chain_groups; group++) begin
+      int first = 4 * group;
+      int spacing = first_spacing + group;
+      push_beat(case_word(slot, OFFSET_W2 + first), DEST_W2, 1'b0, 500);
+      push_beat(case_word(slot, OFFSET_W2 + first + 1), DEST_W2, 1'b0);
+      push_beat(case_word(slot, OFFSET_W2 + first + 2), DEST_W2, 1'b0, spacing - 2);
+      push_beat(case_word(slot, OFFSET_W2 + first + 3), DEST_W2, 1'b0);
+    end
+    for (int k = 4 * chain_groups; k < ELEMENTS; k++)
+      push_beat(case_word(slot, OFFSET_W2 + k), DEST_W2, k == ELEMENTS - 1);
+    wait_pass_end("corners fold pass");
+    take_done(IRQ_FOLD, 1'b0, "corners fold done");
+    expect_stream_error("T beat with an early tlast");
+
+    // Check that each late beat chained onto its lane's product without a gap
+    for (int group = 0; group < chain_groups; group++)
+      for (int pair = 0; pair < 2; pair++) begin
+        int earlier = 4 * group + pair;
+        int later = earlier + 2;
+        longint offered = w2_accept_cycle[later] - w2_accept_cycle[earlier];
+        longint interval = w_out_cycle[later] - w_out_cycle[earlier];
+        if (offered != first_spacing + group)
+          fail($sformatf("W2[%0d] accepted %0d cycles after W2[%0d], not %0d", later, offered, earlier, first_spacing + group));
+        else if (interval != RESTART_INTERVAL)
+          fail($sformatf("W'[%0d] left %0d cycles after W'[%0d] although its W2 beat came %0d cycles after, expected %0d",
+                         later, interval, earlier, offered, RESTART_INTERVAL));
+      end
+    note($sformatf("corners: %0d lane restarts inside the chaining window checked", 2 * chain_groups));
+  endtask
+
   task automatic test_xcheck();
     watchdog_cycles = 5000;
     note("xcheck: idle block after reset");
@@ -1662,6 +1841,7 @@ module wolin_fau_tb;
       "reset_both": test_reset_both();
       "reset_done": test_reset_done();
       "xcheck": test_xcheck();
+      "corners": test_corners();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
