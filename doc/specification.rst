@@ -1097,7 +1097,7 @@ the interface document, independently of the RTL. On every run it asserts that a
 stays high with its data stable until its transfer, that no control output is unknown
 after reset, that T leaves in row order and that each commit index follows the one
 before. ``make bench`` builds it in Verilator and runs the ten runs of the design
-description, which take about 10 s together.
+description, which take about 16 s together.
 
 .. list-table::
    :header-rows: 1
@@ -1116,15 +1116,17 @@ description, which take about 10 s together.
    * - ``test=registers`` with ``test_mode=1``
      - the same with the AXI4-Lite domain on ``clk`` through the clock mux and the ``lite_clk`` port held low
    * - ``test=reset_core``
-     - ``rst_n`` for 4 cycles in a cross-term pass with traffic on every port, the pass repeated with the kept Z2 and table, ``rst_n`` swept across the transfer of a start, first transfer on the 4th edge
+     - ``rst_n`` for 4 cycles in a cross-term pass with traffic on every port, the pass repeated with the kept Z2 and table, ``rst_n`` swept across the transfer of a start from before the start is taken (then no pass may run) to after it, first transfer on the 4th edge
    * - ``test=reset_lite``
      - ``lite_rst_n`` for 4 cycles in a fold with a read in progress, results exact and the done flag set, ``lite_rst_n`` swept across the transfer of a start, first transfer on the 3rd edge
    * - ``test=reset_both``
      - both resets at their minimum lengths in a fold, then a fold from the start with E ahead of W1
    * - ``test=reset_done``
      - each reset swept across the end of a fold and the transfer of its done event
+   * - ``test=corners``
+     - a cross-term window whose last subtraction in each row borrows through a long run of equal bits, a fold whose T stream ends early so that E row 0 is updated twice back to back, and W2 beats offered late in each lane's chaining window, with the 88-cycle restart checked
 
-The simulator runs, under ``make sim``, add two runs to the ten above:
+The simulator runs, under ``make sim``, add two runs to the eleven above:
 
 .. list-table::
    :header-rows: 1
@@ -1161,9 +1163,15 @@ again on the synthesized and the final netlist from random start states. It prov
 final netlist equal to the synthesized one and to the RTL, checks the clock-domain
 crossings, and closes timing, layout, power, drop, DRC and LVS. Coverage passes. The
 mutant run before ``test=registers`` with ``test_mode=1`` was added caught 25 of 30
-mutants, below the check's 85%, while the control-logic set passed. The survivors
-include a stage of the E-bank hazard that two lanes cannot reach. With the test-mode run
-in place, the mutant check passed in the whole sign-off run on commit 06d894e.
+mutants, below the check's 85%, while the control-logic set passed. With the test-mode run
+in place, the mutant check passed in the whole sign-off run on commit 06d894e, with 26 of
+30 and 19 of 20 caught. ``test=corners`` and the wider ``test=reset_core`` sweep were then
+added for the survivors, and the check catches 29 of 30 and 19 of 20. The E-bank hazard
+stage of the fold unit, once taken for unreachable with two lanes, is reached through an
+early ``tlast`` on T. Two survivors remain, and ``signoff/pending`` gives the reason for
+each: an inverted clock at one clock gate, which zero-delay simulation cannot show, and
+the core-reset term of the start request, which only an ``rst_n`` pulse shorter than its
+minimum would expose.
 
 The project's own checks cover what the sign-off command does not measure.
 

@@ -212,3 +212,50 @@ came out equal to the recorded ones, and the verdict is SIGNOFF PASS::
 The checks that are not applicable have nothing to judge here: no view is frozen or
 rebuilt, the kit has no antenna rules, no macro is a hardened block, and no
 project-specific fault is listed. The project's own checks after the run passed again.
+
+Bench additions after the runs
+------------------------------
+
+The mutant check of both runs left four survivors in the whole draw and one in control
+logic. Commit eb69412 adds ``test=corners`` and widens the ``test=reset_core`` sweep, with
+no change to the RTL or the layout. Each new check was seen to fail with its mutation
+applied by hand to a copy of the RTL, and to pass without it. The sign-off command's
+bench, coverage and mutant checks were then run alone on that bench (in a clone of
+af583a3 with the change applied)::
+
+    PASS  bench        15 of 15 items passed, 234 s
+    PASS  coverage     3 of 3 items passed, 293 s
+    PASS  mutants      2 of 2 items passed, 759 s
+          all: 29 of 30 caught (96.7 %); control: 19 of 20 caught (95 %), 1 set aside
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - before
+     - after
+   * - lane chaining condition (``chain_now``)
+     - survived
+     - caught by ``test=corners``: the result leaves 92 cycles after the lane's last one, not 88
+   * - one propagate term of the cross-term adder's prefix tree
+     - survived
+     - caught by ``test=corners``: the long borrow run gives a wrong T
+   * - E-bank hazard stage of the fold unit
+     - survived
+     - caught by ``test=corners``: an early ``tlast`` on T updates E row 0 twice back to back
+   * - inverted clock at one accumulator sum's clock gate
+     - survived
+     - survives: the register loads the same value half a cycle early, which no port shows
+   * - core-reset term of the start request
+     - survived
+     - survives: only an ``rst_n`` pulse shorter than its 4-cycle minimum shows it
+
+The whole sign-off run was not repeated for the bench change. gatesim, which runs every
+bench run again on the synthesized and the final netlist, passed on eb69412 with the
+bench and the workload's figures unchanged, and the simulator's runs (``make sim``),
+``test=corners`` among them, passed too. The power check takes its activity from
+``test=workload``, which the change leaves as it was::
+
+    PASS  bench        15 of 15 items passed, 246 s
+    PASS  gatesim      22 of 22 items passed, 658 s
+    figures: bench_product_cycles=44.8 bench_busy_start_ns=977 bench_busy_end_ns=1.3852e+05
