@@ -1399,6 +1399,7 @@ module wolin_fau_tb;
     longint mark;
     longint start;
     int latency;
+    int lead;
     logic [1:0] response;
     watchdog_cycles = 150000;
     write_expect(REG_IRQ_ENABLE, 32'h3, 4'hF, OKAY, "IRQ_ENABLE");
@@ -1457,7 +1458,10 @@ module wolin_fau_tb;
     write_expect(REG_IRQ_ENABLE, 32'h0, 4'hF, OKAY, "latency probe");
     latency = int'(write_handshake_cycle - start);
     note($sformatf("reset_core: CONTROL is taken %0d cycles after it is presented", latency));
-    for (int offset = -4; offset <= 5; offset++) begin
+
+    // Present CONTROL a few cycles after the sweep starts, so that rst_n can fall before it
+    lead = 4;
+    for (int offset = -lead; offset <= 5; offset++) begin
       string what = $sformatf("reset_core: rst_n %0d cycles from the CONTROL handshake", offset);
       int effect_edge = offset + CORE_RESET_EDGE;
       note(what);
@@ -1466,17 +1470,17 @@ module wolin_fau_tb;
       start = cycle;
       fork
         begin
-          automatic int delay = 4 + latency + offset;
+          automatic int delay = lead + latency + offset;
           repeat (delay) @(posedge clk);
           @(negedge clk);
           core_reset_now(4);
         end
       join_none
-      repeat (4) @(posedge clk);
+      repeat (lead) @(posedge clk);
       lite_write_issue(REG_CONTROL, 32'd1, 4'hF);
-      if (write_handshake_cycle != start + 4 + latency)
+      if (write_handshake_cycle != start + lead + latency)
         fail($sformatf("CONTROL taken on cycle %0d, not %0d, so the sweep point is not where intended",
-                       write_handshake_cycle, start + 4 + latency));
+                       write_handshake_cycle, start + lead + latency));
       begin_cross(slot);
       lite_write_response(response);
       if (response === 2'bxx)
