@@ -94,3 +94,8 @@ three lanes and 45.01 at two (RTL of 0fb32c1), 45.05 at two after the timing fix
 dd6e7c5), and 44.80 once the vector banks reopen when the walk is done, against the goal of
 at most 45.0. Opening the banks during the walk instead makes the bench run test=order
 fail on T, which shows that run guards the reopening.
+
+The mutant figures come from the sign-off command's mutant check: 26 of 30, and 19 of 20
+in control logic, in both whole runs on the ECO layout, and 29 of 30 and 19 of 20 once
+``test=corners`` was added (commit eb69412, section "Bench additions after the runs" of
+the post-route ECO record).
