@@ -88,3 +88,9 @@ macro_mw.fakeram_256x64 = 1.2
 [[goal]]
 figure = "bench_product_cycles"
 max = 45.0
+
+# Outline fixed at RTL freeze: 307.80 x 205.20 um, 3:2, 54% utilization over the core less the keep-out
+[[goal]]
+figure = "die_area_um2"
+min = 63160.0
+max = 63161.0
