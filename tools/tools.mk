@@ -28,6 +28,20 @@ $(SYNTH_DIR)/$(SYNTH_TOP).v: tools/synth.tcl tools/tools.mk $(SYNTH_SDC) design.
 	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E '^synthesis:|FLOW-040' $(SYNTH_DIR)/synth.log
 
+# Synthesis with every unit kept, to count cells by unit. The layout never uses it.
+SYNTH_UNITS_DIR := build/synth-units
+
+.PHONY: synth-units
+
+synth-units: $(SYNTH_UNITS_DIR)/units.rpt
+
+$(SYNTH_UNITS_DIR)/units.rpt: tools/synth_units.tcl tools/tools.mk $(SYNTH_SDC) design.json $(SYNTH_FILES)
+	mkdir -p $(SYNTH_UNITS_DIR)
+	$(SYNTH_TOOL) tools/synth_units.tcl $(SYNTH_UNITS_DIR) $(SYNTH_TOP) $(SYNTH_SDC) $(SYNTH_FILES) > $(SYNTH_UNITS_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(SYNTH_UNITS_DIR)/synth.log; exit 1; }
+	@grep -E '^synthesis by unit:|FLOW-040' $(SYNTH_UNITS_DIR)/synth.log
+	@cat $@
+
 # Equivalence of a netlist with the RTL, by default the last netlist of the flow
 NETLIST ?= $(PLACED_NETLIST)
 
