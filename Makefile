@@ -206,33 +206,25 @@ test-check-floorplan: $(PLACED_DEF)
 # Sign-off command: constraints and taps on the placed design. Give
 # EARLY_OPTIONS="--out DIR" where another early run may be using the default folder.
 EARLY_OPTIONS ?=
+SIGNOFF_THREADS ?= $(FLOW_THREADS)
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) $(EARLY_OPTIONS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(PLACED_DEF) $(EARLY_OPTIONS)
 
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only $(SIGNOFF_FUNCTION)
 
-# Continuous integration: the flow to the GDS and the project's checks on it. The early
-# run of the sign-off command judges the placement before the clock tree; the other
-# checks read the final layout, whose cell area is what the utilization target is
-# about, and its netlist.
-CI_STEPS := macro-views signoff-function synth finish equivalence early check-floorplan test-check-floorplan \
-  cell-report test-cell-report scan-shift test-scan-shift
+# Continuous integration: the function checks of the sign-off command beside synthesis
+# and the flow through placement, then the equivalence proof, the early sign-off run and
+# the floorplan and scan check on the placed design, in parallel. The checks that need
+# the routed layout run in make signoff.
+CI_PLACE_STAGE := 3_place
+CI_FLOW_STEPS := macro-views synth place
+CI_PLACED_STEPS := equivalence early check-floorplan test-check-floorplan
+CI_THREADS ?= 4
 ci:
-	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; start=$$SECONDS; \
-	  if [ $$step = early ]; then stage=3_place; else stage=6_final; fi; \
-	  if $(MAKE) --no-print-directory PLACE_STAGE=$$stage $$step; then \
-	    passed=$$((passed + 1)); echo "=== $$step passed in $$((SECONDS - start)) s"; \
-	  else \
-	    failed=$$((failed + 1)); failures="$$failures $$step"; echo "=== $$step FAILED in $$((SECONDS - start)) s"; \
-	  fi; \
-	done; \
-	[ -z "$$failures" ] || echo "Failed:$$failures"; \
-	echo "$$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+	@CI_PLACE_STAGE=$(CI_PLACE_STAGE) CI_FLOW_STEPS="$(CI_FLOW_STEPS)" CI_PLACED_STEPS="$(CI_PLACED_STEPS)" \
+	  SIGNOFF_THREADS=$(CI_THREADS) scripts/ci_steps.sh
 
 # Own drop report at 1.25 times the workload's power, from the sign-off command's last run
 IR_DIR ?= build/signoff/$(DESIGN)/ir
