@@ -48,12 +48,8 @@ dict for {corner tag} $corners {
 }
 read_layout $platform [dict get $settings MACRO_NAMES] $::env(DEF)
 
-# Read the mode's constraints with the tree in place
-set ::clock_tree_built 1
-read_sdc $::env(MODE_SDC)
-set_propagated_clock [all_clocks]
-
-# Extract a routed layout, and estimate wires on a placed one
+# Extract a routed layout, and estimate wires on a placed one. The extraction is written
+# and read back, since only a read SPEF annotates the timer.
 set block [ord::get_db_block]
 set routed 0
 foreach net [$block getNets] {
@@ -66,12 +62,33 @@ source $platform/setRC.tcl
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  set spef [file join [file dirname $::env(DEF)] clock_report_$mode.spef]
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+  sta::redirect_string_begin
+  report_parasitic_annotation
+  set text [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]} {
+    puts "clock_report: cannot read the parasitic annotation report"
+    exit 2
+  }
+  if {$unannotated > 0.01 * [llength [$block getNets]]} {
+    puts "clock_report: $unannotated drivers have no extracted parasitics"
+    exit 2
+  }
   set parasitics "extracted"
 } else {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }
+
+# Read the mode's constraints with the tree in place and the wires known, since the
+# port budgets take their reference register from the arrivals when they are read
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
 puts "Clock report: mode $mode, $parasitics, [file tail $::env(DEF)]"
 
 # Return {early late} of a rising edge of a clock at a pin and corner
@@ -224,6 +241,64 @@ foreach clock [all_clocks] {
 }
 if {[dict size $limits] == 0} {
   puts "Note: the $mode constraints set no clock slew limit"
+}
+
+# Worst slack of the register paths from one clock to another at a corner, or an empty
+# string. Scan inputs are left out: the functional mode holds scan_en low, so the paths
+# into SI never capture, although the timer still checks them.
+proc crossing_slack {from to corner path_delay} {
+  set starts {}
+  foreach pin [all_registers -rise_clock $from -clock_pins] {
+    if {$from in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+      lappend starts $pin
+    }
+  }
+  if {[llength $starts] == 0} {
+    return ""
+  }
+  set paths [find_timing_paths -from $starts -to [get_clocks $to] -path_delay $path_delay \
+               -scenes $corner -group_path_count 500 -endpoint_path_count 1 -sort_by_slack]
+  foreach path $paths {
+    if {[get_property [get_property $path endpoint] lib_pin_name] ni {SI SE}} {
+      return [get_property $path slack]
+    }
+  }
+  return ""
+}
+
+# How far lite_clk may arrive after clk at the block's pins (a negative figure is
+# before): the register paths from clk to lite_clk gain setup slack and lose hold slack
+# by that difference, and the paths back the other way the opposite
+if {[llength [get_clocks -quiet clk]] > 0 && [llength [get_clocks -quiet lite_clk]] > 0} {
+  puts [format "%-22s %-3s %11s %11s" crossing "" "setup ps" "hold ps"]
+  set earliest ""
+  set latest ""
+  dict for {corner tag} $corners {
+    set slacks [dict create]
+    foreach {from to} {clk lite_clk lite_clk clk} {
+      foreach path_delay {max min} {
+        set slack [crossing_slack $from $to $corner $path_delay]
+        if {$slack eq ""} {
+          puts "FAIL   no register path from $from to $to outside the scan inputs at $tag"
+          incr failures
+          set slack 0.0
+        }
+        dict set slacks $from $path_delay $slack
+      }
+      puts [format "%-22s %-3s %11.1f %11.1f" "$from to $to" $tag \
+              [dict get $slacks $from max] [dict get $slacks $from min]]
+    }
+    set low [expr {max(-[dict get $slacks clk max], -[dict get $slacks lite_clk min])}]
+    set high [expr {min([dict get $slacks clk min], [dict get $slacks lite_clk max])}]
+    puts [format "window %-15s %-3s %+.1f to %+.1f ps (lite_clk after clk at the pins)" "" $tag $low $high]
+    set earliest [expr {$earliest eq "" ? $low : max($earliest, $low)}]
+    set latest [expr {$latest eq "" ? $high : min($latest, $high)}]
+  }
+  puts [format "window %-15s %-3s %+.1f to %+.1f ps over both corners" "" all $earliest $latest]
+  if {$earliest > $latest} {
+    puts "FAIL   no arrival window of lite_clk against clk meets both corners"
+    incr failures
+  }
 }
 
 if {$failures > 0} {
