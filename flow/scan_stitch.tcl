@@ -69,6 +69,44 @@ proc port_net {name} {
   return $net
 }
 
+# Remove a tie cell or buffer that drives nothing, and then the tie cells and buffers
+# that fed only it. Synthesis ties each scan_out through a buffer, and both are left
+# driving nothing once the chain takes the port.
+proc remove_unloaded {inst} {
+  if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} {
+    return
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal]} {
+      if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+        return
+      }
+    } else {
+      lappend inputs $net
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] eq "SIGNAL" && [$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set output_net [$iterm getNet]
+      $iterm disconnect
+      odb::dbNet_destroy $output_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  foreach net $inputs {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        remove_unloaded [$iterm getInst]
+      }
+    }
+  }
+}
+
 # Stitch each chain from scan_in through SI and QN to a buffer on scan_out.
 # SDFH has only QN, so every chain inverts the data once per flop.
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
@@ -91,23 +129,13 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   lappend lengths $position
 
-  # Free scan_out from its tie cell and drive it from the last QN
+  # Free scan_out from its constant driver and drive it from the last QN
   set out_net [port_net "scan_out\[$chain\]"]
   foreach iterm [$out_net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set tie [$iterm getInst]
+      set driver [$iterm getInst]
       $iterm disconnect
-      if {[string match "TIE*" [[$tie getMaster] getName]]} {
-        set used 0
-        foreach tie_iterm [$tie getITerms] {
-          if {[$tie_iterm getNet] ne "NULL" && [$tie_iterm getSigType] eq "SIGNAL"} {
-            set used 1
-          }
-        }
-        if {!$used} {
-          odb::dbInst_destroy $tie
-        }
-      }
+      remove_unloaded $driver
     }
   }
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer$chain"]
