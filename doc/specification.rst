@@ -364,8 +364,17 @@ a write cycle.
 Sizing
 ------
 
-``LANES`` is the value whose placed cell count comes nearest 50,000. Both sizes were
-synthesized and placed from the same RTL.
+The first plan put the block at about 50,000 placed cells. That figure was an estimate,
+and it was low. The routed layout at ``LANES`` = 2 holds 76,900 placed
+standard cells (fill, taps and decaps excluded) beside its 13 SRAM macros, and the
+planned size is therefore about 77,000 placed cells at ``LANES`` = 2. The RTL is frozen
+and is neither padded nor cut to meet the estimate.
+
+Choice of LANES
+^^^^^^^^^^^^^^^
+
+``LANES`` is the value whose placed cell count comes nearest the estimate. Both sizes
+were synthesized and placed from the same RTL.
 
 .. list-table::
    :header-rows: 1
@@ -389,17 +398,191 @@ synthesized and placed from the same RTL.
      - 30.39
      - 45.01
 
-The LANES = 3 placement also held 7,314 tap cells. Both placements are over 50,000, and
-LANES = 2 is the nearer, so it was chosen.
+Both placements are over 50,000, and LANES = 2 is the nearer, so it was chosen. To close
+the setup misses of those placements, the modular adder was rebalanced into two stages,
+which doubled its registers, and the word multiplier gained a register stage in its
+reduction tree. A third lane would add at least another lane's 7,900 synthesized cells
+to the figures below, so LANES = 2 is still the nearest.
 
-To close the setup misses of those placements, the modular adder was rebalanced into
-the two stages described above, which doubled its registers, and the word multiplier
-gained a register stage in its reduction tree. Synthesis at LANES = 2 then gives
-60,101 cells, of which 17,944 are flip-flops, and placement gives 73,645 cells (RTL of
-dd6e7c5). The clock tree, hold repair and the post-route ECO bring the routed layout
-(commit 06d894e) to 76,900 placed cells, taps excluded (76,898 on the first routed
-layout, commit 41fa982). That is well above 50,000, but a third lane
-would add more, so LANES = 2 is still the nearest.
+Cells by unit
+^^^^^^^^^^^^^
+
+The frozen RTL synthesizes (``make synth``) to 60,097 standard cells, of which 17,945
+are flip-flops. The synthesis report gives 60,110 cells because it counts the 13 macros
+too. The flat netlist names registers by unit but leaves combinational cells anonymous,
+so ``make synth-units`` synthesizes the same RTL a second time, with the same libraries,
+constraints and options, and keeps every module as a level of hierarchy. Logic is still
+optimized across unit borders, and every cell is then assigned to a module. That run
+gives the same netlist cell for cell as ``make synth`` (60,097 standard cells, 17,945
+flip-flops, 27,911 um² including the macros). It is used for counting only, and the
+layout is built from the flat netlist.
+
+A count in the table includes the clock gates and the instances inside the unit, so the
+word multipliers and modular adders are part of the row above them and are not added
+again to the total.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 12 12
+
+   * - unit
+     - instance
+     - cells
+     - flip-flops
+   * - Montgomery lane 0
+     - ``gen_lane[0].u_lane``
+     - 7,880
+     - 2,403
+   * - word multiplier of lane 0
+     - ``gen_lane[0].u_lane.u_multiplier``
+     - 4,078
+     - 586
+   * - Montgomery lane 1
+     - ``gen_lane[1].u_lane``
+     - 7,877
+     - 2,403
+   * - word multiplier of lane 1
+     - ``gen_lane[1].u_lane.u_multiplier``
+     - 4,100
+     - 586
+   * - dispatch
+     - ``u_dispatch``
+     - 3,294
+     - 798
+   * - walker
+     - ``u_walker``
+     - 332
+     - 95
+   * - bank arbiter
+     - ``u_arbiter``
+     - 2,093
+     - 777
+   * - row accumulator
+     - ``u_accumulator``
+     - 11,544
+     - 4,656
+   * - modular adder of the accumulator
+     - ``u_accumulator.u_adder``
+     - 5,437
+     - 1,033
+   * - cross-term unit
+     - ``u_cross_term``
+     - 8,172
+     - 2,357
+   * - modular adder of the cross-term unit
+     - ``u_cross_term.u_adder``
+     - 5,681
+     - 1,033
+   * - fold unit
+     - ``u_fold``
+     - 7,127
+     - 1,864
+   * - modular adder of the fold unit
+     - ``u_fold.u_adder``
+     - 5,935
+     - 1,033
+   * - input stream
+     - ``u_stream_in``
+     - 1,463
+     - 596
+   * - output stream
+     - ``u_stream_out``
+     - 1,547
+     - 522
+   * - commit port
+     - ``u_commit``
+     - 1,192
+     - 554
+   * - control registers
+     - ``u_control``
+     - 3,307
+     - 913
+   * - reset synchronizers and lite clock mux
+     - ``u_core_reset_sync``, ``u_lite_reset_sync``, ``u_lite_clock_mux``
+     - 6
+     - 4
+   * - SRAM wrappers, macros not counted
+     - ``u_z1_bank0`` to ``u_entry_buffer1`` (13)
+     - 136
+     - 0
+   * - top level
+     - ``wolin_fau``
+     - 4,127
+     - 3
+   * - total
+     -
+     - 60,097
+     - 17,945
+
+The top level holds the three core reset registers and 4,124 cells that optimization
+moved across unit borders. Of these, 2,803 are inverters on register outputs of one unit
+that feed another unit or a port (an ASAP7 flip-flop has only an inverted output), and
+most of the rest are 256-bit selects between units. The figures of the units sharing a
+border are low by that logic. The three modular adders together take 17,053 cells and
+the two lanes 15,757, about 55% of the netlist between them.
+
+Placed cells by origin
+^^^^^^^^^^^^^^^^^^^^^^
+
+The flow adds buffers and repair cells to the synthesized netlist. The split below is by
+instance name, which tells where each cell came from. It is printed by
+``python3 scripts/cell_split.py build/flow/results/asap7/wolin_fau/eco/6_final.def``,
+which stops on any instance that fits none of the classes. ``make cell-report`` gives the
+same total of 76,900.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - origin
+     - instance or cell names
+     - placed cells
+   * - logic from synthesis
+     - anonymous cells (``_N_``), registers and named cells of the RTL
+     - 59,248
+   * - flip-flops among that logic
+     - 17,941 swapped to scan flip-flops, 4 in the reset synchronizers
+     - 17,945
+   * - clock tree
+     - ``clkbuf_*`` (1,227), SRAM clock buffers ``*_clock_buffer`` (13),
+       ``lite_clock_delay*`` (2), clock gates (65), lite clock mux (2)
+     - 1,309
+   * - hold buffers
+     - ``hold*``
+     - 7,462
+   * - repair
+     - ``rebuffer*`` (6,919), ``load_slew*`` (574), ``remap*`` (437), ``wire*`` (6),
+       ``split*`` (0)
+     - 7,936
+   * - port buffers
+     - ``input*``, ``output*`` (908), put-back input buffers ``port_buffer_*`` (2)
+     - 910
+   * - scan
+     - ``scan_out_reordered*``
+     - 16
+   * - tie cells
+     - ``TIELO*``
+     - 19
+   * - placed standard cells
+     -
+     - 76,900
+   * - fill, tap and decap
+     - ``FILLER*`` (811,037), ``TAPCELL*`` (7,313), ``DECAP*`` (6,520)
+     - 824,870
+   * - SRAM macros
+     - ``fakeram7_64x256`` (11), ``fakeram_256x64`` (2)
+     - 13
+
+The layout keeps 59,315 of the 60,097 synthesized cells, counting the clock gates and
+the clock mux. The flow removes the 116 buffers of synthesis, and repair removes or
+restructures 666 more cells, partly into the 437 remapped ones. The flow then
+adds 17,585 cells, 29% of the synthesized count. Hold and repair cells make up 88% of
+those. The names tell a cell's origin, not its place, so a hold or repair buffer that
+was later put next to a port counts under hold or repair.
+
+For planning, take the placed count as about 1.28 times the synthesized count at this
+clock and kit. At ``LANES`` = 2 the planned size is about 60,100 synthesized and 77,000
+placed standard cells, with 13 SRAM macros.
 
 Throughput
 ----------
