@@ -9,8 +9,14 @@ EQUIVALENCE_TOOL ?= eqcheck
 CTS_TOOL_ARGS := -max_skew 60
 # The post-route ECO's repair, which the router does with a command of its own
 ROUTED_REPAIR_TCL := tools/routed_repair.tcl
+# Timing repair after the tree and after global routing adds hold buffers only where an
+# end misses the hold margin. Without -hold_missed_only the router's repair also pads
+# ends that meet it narrowly, and after global routing it went on from 927 to 3,271
+# buffers with the worst hold slack unchanged; the post-route ECO repairs hold again on
+# extracted wires.
+HOLD_REPAIR_ARGS := -hold_missed_only
 FLOW_TOOLS = OPENROAD_EXE=$(ROUTER_EXE) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
-  ROUTED_REPAIR_TCL=$(CURDIR)/$(ROUTED_REPAIR_TCL)
+  ROUTED_REPAIR_TCL=$(CURDIR)/$(ROUTED_REPAIR_TCL) HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)"
 
 # Synthesis
 SYNTH_DIR := build/synth
