@@ -98,11 +98,13 @@ export SCAN_ENABLE_MAX_FANOUT = 100
 export SRAM_CLOCK_LEAD = 40
 export SRAM_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 
-# The lite clock mux and the delay chain that matches lite_clk to the core tree
+# The lite clock mux and the delay chain that matches the lite registers to the core tree,
+# with the cells that each stage may take to trim the match
 export LITE_CLOCK_MUX = u_lite_clock_mux.u_clock_select
 export LITE_CLOCK_MUX_FUNCTIONAL = A1
-export LITE_CLOCK_MUX_TEST = B1
 export LITE_CLOCK_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
+export LITE_CLOCK_TRIM_BUFFERS = BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+  BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL
 
 # Hold repair from the tree on, with the platform's HB delay cells and 5 ps of margin
 export HOLD_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L

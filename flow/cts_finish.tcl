@@ -4,21 +4,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
 
-# Return the rising-edge arrival of a clock at a pin and corner, midway between
-# early and late, or an empty string where the clock does not reach it
-proc rise_arrival {pin corner clock} {
-  sta::redirect_string_begin
-  report_arrival -scene $corner -digits 3 $pin
-  set text [sta::redirect_string_end]
-  if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-    return [expr {($early + $late) / 2.0}]
-  }
-  return ""
-}
-
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
+source [file join [file dirname [info script]] clock_match.tcl]
 
 # Put a clock buffer between a driver net and one load pin, at a place in um
 proc insert_clock_buffer {master_name name driver_net load_iterm x y} {
@@ -173,48 +159,73 @@ foreach entry $::sram_clock_pins {
           [mean $arrivals] $target $clock_arrival [expr {[mean $arrivals] - $clock_arrival}]]
 }
 
-# Match the lite clock's insertion to the core tree's. The tree builder balances
-# the lite registers behind the mux against clk, so a delay chain ahead of the
-# functional input brings lite_clk to the mux when clk arrives at its test input.
-set mux_name $::env(LITE_CLOCK_MUX)
-set mux [$block findInst $mux_name]
+# Match the lite registers' mean clock arrival to the core registers'. The tree builder
+# hangs the lite registers behind the mux on the clk tree but balances them only within
+# its skew bound (they came out 22 ps early on one routed layout), so the delay chain ahead of
+# the mux's functional input is sized on the registers' arrivals, not on the mux inputs.
+# The post-route ECO trims the chain again on extracted wires.
+set mux [$block findInst $::env(LITE_CLOCK_MUX)]
 if {$mux eq "NULL"} {
-  error "clock tree completion: no instance $mux_name"
+  error "clock tree completion: no instance $::env(LITE_CLOCK_MUX)"
 }
 set functional_iterm [$mux findITerm $::env(LITE_CLOCK_MUX_FUNCTIONAL)]
-set test_pin [get_pins $mux_name/$::env(LITE_CLOCK_MUX_TEST)]
 lassign [$mux getLocation] mux_x mux_y
 set mux_x [expr {double($mux_x) / $dbu}]
 set mux_y [expr {double($mux_y) / $dbu}]
-set stages 0
-while {1} {
-  set functional [rise_arrival [get_pins $mux_name/$::env(LITE_CLOCK_MUX_FUNCTIONAL)] slow lite_clk]
-  set test [rise_arrival $test_pin slow clk]
-  if {$functional eq "" || $test eq ""} {
-    error "clock tree completion: lite_clk or clk does not reach $mux_name"
-  }
-  if {$stages == 0 && $test <= $functional} {
-    break
-  }
-  if {$stages == 0} {
-    set first $functional
-  } elseif {$stages == 1} {
-    set stage_delay [expr {$functional - $first}]
-  }
-  if {$stages > 0 && $test - $functional < $stage_delay / 2.0} {
-    break
-  }
-  if {$stages >= 64} {
+lite_match_setup
+set estimate {estimate_parasitics -placement}
+set error [lite_error $estimate]
+puts [format "lite registers %d, %.1f ps early against the mean of %d core registers, %.1f ps (slow)" \
+        [llength $::lite_pins] $error $::core_count $::core_mean]
+
+# Add whole stages while the lite registers are early, each at the mux's functional input
+set count 0
+while {$error > 0.0} {
+  if {$count >= 64} {
     error "clock tree completion: 64 delay stages do not match lite_clk to clk"
   }
-  set name "lite_clock_delay$stages"
-  insert_clock_buffer $::env(LITE_CLOCK_DELAY_BUFFER) $name [$functional_iterm getNet] $functional_iterm \
-    [expr {$mux_x - 1.0 - 0.3 * $stages}] $mux_y
-  estimate_parasitics -placement
-  incr stages
+  insert_clock_buffer $::env(LITE_CLOCK_DELAY_BUFFER) "lite_clock_delay$count" [$functional_iterm getNet] \
+    $functional_iterm [expr {$mux_x - 1.0 - 0.3 * $count}] $mux_y
+  incr count
+  set error [lite_error $estimate]
 }
-puts [format "lite_clk delay chain: %d stages, lite_clk at the mux %.1f ps, clk %.1f ps (slow)" \
-        $stages $functional $test]
+
+# Trim the chain by its cells, and compare it with one stage fewer, trimmed again
+proc any_trim_buffer {master_name} {
+  return $::env(LITE_CLOCK_TRIM_BUFFERS)
+}
+if {$count > 0} {
+  set stages [lite_delay_stages]
+  set error [trim_stages $stages any_trim_buffer $estimate]
+  set kept_masters [lmap stage $stages {$stage getMaster}]
+  set last [lindex $stages 0]
+  set last_net [$functional_iterm getNet]
+  $functional_iterm disconnect
+  $functional_iterm connect [[$last findITerm A] getNet]
+  odb::dbInst_destroy $last
+  odb::dbNet_destroy $last_net
+  set default_master [[ord::get_db] findMaster $::env(LITE_CLOCK_DELAY_BUFFER)]
+  foreach stage [lrange $stages 1 end] {
+    $stage swapMaster $default_master
+  }
+  set shorter_error [trim_stages [lrange $stages 1 end] any_trim_buffer $estimate]
+  if {abs($shorter_error) < abs($error)} {
+    set error $shorter_error
+  } else {
+    incr count -1
+    insert_clock_buffer [[lindex $kept_masters 0] getName] "lite_clock_delay$count" [$functional_iterm getNet] \
+      $functional_iterm [expr {$mux_x - 1.0 - 0.3 * $count}] $mux_y
+    foreach stage [lrange $stages 1 end] master [lrange $kept_masters 1 end] {
+      $stage swapMaster $master
+    }
+    set error [lite_error $estimate]
+  }
+}
+foreach stage [lite_delay_stages] {
+  puts "lite_clk delay stage [$stage getName]: [[$stage getMaster] getName]"
+}
+puts [format "lite_clk delay chain: %d stages, lite registers %.1f ps early against the core registers (slow)" \
+        [llength [lite_delay_stages]] $error]
 
 # Legalize the new clock cells
 detailed_placement
@@ -230,7 +241,7 @@ unset_dont_use $::env(HOLD_CELLS)
 source [file join [file dirname [info script]] port_buffers.tcl]
 
 # Repair setup and hold
-repair_timing_helper
+repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

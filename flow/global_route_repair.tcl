@@ -13,7 +13,7 @@ report_worst_slack -min
 port_buffers_dont_touch 0
 repair_design_helper
 port_buffers_dont_touch 1
-repair_timing_helper
+repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
 
 # Legalize and route the changed nets again
 global_route -start_incremental

@@ -24,6 +24,24 @@ set port_buffers [port_buffers_dont_touch 0]
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 
+# Trim the lite clock's delay chain on extracted wires, which put the lite registers 4 to
+# 6 ps away from the tree stage's estimate. Only the threshold-voltage flavours of each
+# stage's cell are tried: they share its footprint and pins, so no wire changes.
+source [file join [file dirname [info script]] clock_match.tcl]
+proc vt_flavours {master_name} {
+  regsub {_(L|SL)$} $master_name "" base
+  return [list ${base}_L ${base}_SL]
+}
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_2_lite_trim.spef
+read_spef $::env(RESULTS_DIR)/5_2_lite_trim.spef
+lite_match_setup
+set stages [lite_delay_stages]
+set lite_before [lite_error {}]
+set lite_after [trim_stages $stages vt_flavours {}]
+puts [format "ECO lite_clk delay chain: %d stages (%s), lite registers %.1f ps early before the trim, %.1f ps after (slow)" \
+        [llength $stages] [join [lmap stage $stages {[$stage getMaster] getName}] " "] $lite_before $lite_after]
+
 # Repair on extracted parasitics
 source $::env(ROUTED_REPAIR_TCL)
 
