@@ -24,10 +24,10 @@ ECO_RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN)/eco
 stage_results = $(if $(filter 6_final,$(1)),$(ECO_RESULTS),$(RESULTS))
 SYNTH_NETLIST := build/synth/$(DESIGN).v
 FLOW_SDC := constraints/flow.sdc
-TREE_HOOKS := flow/cts_prepare.tcl flow/cts_finish.tcl flow/scan_reorder.tcl flow/port_buffers.tcl
+TREE_HOOKS := flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_match.tcl flow/scan_reorder.tcl flow/port_buffers.tcl
 ROUTE_HOOKS := flow/global_route_repair.tcl flow/port_buffers.tcl
 FINISH_HOOKS := flow/final_prepare.tcl
-ECO_SCRIPTS := flow/route_eco.tcl flow/port_buffers.tcl $(ROUTED_REPAIR_TCL)
+ECO_SCRIPTS := flow/route_eco.tcl flow/clock_match.tcl flow/port_buffers.tcl $(ROUTED_REPAIR_TCL)
 FLOW_INPUTS := $(SYNTH_NETLIST) $(FLOW_SDC) flow/config.mk \
   $(filter-out $(TREE_HOOKS) $(ROUTE_HOOKS) $(FINISH_HOOKS),$(wildcard flow/*.tcl))
 FLOW_THREADS ?= 8
@@ -139,22 +139,26 @@ clock-report: $(CLOCK_DEF)
 	  echo "Clock report, mode $$mode: $(CLOCK_DIR)/$(CLOCK_STAGE)_$$mode.log"; \
 	  DEF=$(CLOCK_DEF) MODE=$$mode MODE_SDC=constraints/$$mode.sdc $(CLOCK_REPORT) \
 	    > $(CLOCK_DIR)/$(CLOCK_STAGE)_$$mode.log 2>&1 || status=1; \
-	  grep -E '^(clk|lite_clk|scan_clk|clock |FAIL|Note|Clock report)' $(CLOCK_DIR)/$(CLOCK_STAGE)_$$mode.log; \
+	  grep -E '^(clk|lite_clk|scan_clk|clock |crossing|window|FAIL|Note|Clock report)' $(CLOCK_DIR)/$(CLOCK_STAGE)_$$mode.log; \
 	done; \
 	exit $$status
 
-# Show the clock report failing on a clock slew limit that no tree can meet
+# Show the clock report failing on a clock slew limit that no tree can meet, and on hold
+# uncertainty between clk and lite_clk that leaves no arrival window
 test-clock-report: $(CLOCK_DEF)
 	mkdir -p build/tests
-	cp constraints/func.sdc build/tests/clock_slew_limit.sdc
-	echo 'set_max_transition 5 -clock_path [all_clocks]' >> build/tests/clock_slew_limit.sdc
-	DEF=$(CLOCK_DEF) MODE=slew_limit MODE_SDC=build/tests/clock_slew_limit.sdc $(CLOCK_REPORT) \
-	  > build/tests/clock_slew_limit.log 2>&1; \
-	  status=$$?; grep -E '^(FAIL|Clock report)' build/tests/clock_slew_limit.log | tail -n 6; \
-	  if [ $$status -eq 1 ] && grep -q '^FAIL .*over the slew limit' build/tests/clock_slew_limit.log; then \
-	    echo "test-clock-report: the report failed on the bad limit as it must"; \
+	cp constraints/func.sdc build/tests/clock_limits.sdc
+	echo 'set_max_transition 5 -clock_path [all_clocks]' >> build/tests/clock_limits.sdc
+	echo 'set_clock_uncertainty -hold 600 -from [get_clocks clk] -to [get_clocks lite_clk]' >> build/tests/clock_limits.sdc
+	echo 'set_clock_uncertainty -hold 600 -from [get_clocks lite_clk] -to [get_clocks clk]' >> build/tests/clock_limits.sdc
+	DEF=$(CLOCK_DEF) MODE=bad_limits MODE_SDC=build/tests/clock_limits.sdc $(CLOCK_REPORT) \
+	  > build/tests/clock_limits.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|window|Clock report)' build/tests/clock_limits.log | tail -n 8; \
+	  if [ $$status -eq 1 ] && grep -q '^FAIL .*over the slew limit' build/tests/clock_limits.log \
+	     && grep -q '^FAIL   no arrival window' build/tests/clock_limits.log; then \
+	    echo "test-clock-report: the report failed on the bad limits as it must"; \
 	  else \
-	    echo "test-clock-report: the report did not fail on the bad limit (exit $$status)"; exit 1; \
+	    echo "test-clock-report: the report did not fail on the bad limits (exit $$status)"; exit 1; \
 	  fi
 
 # Pictures of the final layout and of the global route's congestion
@@ -226,6 +230,40 @@ ci:
 	@CI_PLACE_STAGE=$(CI_PLACE_STAGE) CI_FLOW_STEPS="$(CI_FLOW_STEPS)" CI_PLACED_STEPS="$(CI_PLACED_STEPS)" \
 	  SIGNOFF_THREADS=$(CI_THREADS) scripts/ci_steps.sh
 
+# Closure by class on the final layout: the worst paths, the hold buffers by endpoint
+# class, the scan hops and the SRAM clocks, one session for each mode and corner
+CLOSURE_DEF ?= $(ECO_RESULTS)/6_final.def
+CLOSURE_DIR := build/closure
+CLOSURE_SESSIONS := func_slow func_fast shift_slow shift_fast
+CLOSURE_REPORT = FLOW_CONFIG=flow/config.mk PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  openroad -no_init -exit -threads 2 scripts/closure_report.tcl
+.PHONY: closure test-closure
+closure: $(CLOSURE_DEF)
+	@mkdir -p $(CLOSURE_DIR)
+	@status=0; \
+	for session in $(CLOSURE_SESSIONS); do \
+	  mode=$${session%_*}; corner=$${session#*_}; \
+	  DEF=$(CLOSURE_DEF) MODE=$$mode MODE_SDC=constraints/$$mode.sdc CORNER=$$corner OUT_DIR=$(CLOSURE_DIR) \
+	    $(CLOSURE_REPORT) > $(CLOSURE_DIR)/$$session.log 2>&1 & \
+	done; \
+	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for session in $(CLOSURE_SESSIONS); do grep -E '^(closure_report|Closure report)' $(CLOSURE_DIR)/$$session.log; done; \
+	[ $$status -eq 0 ] && python3 scripts/closure_classes.py $(addprefix $(CLOSURE_DIR)/,$(CLOSURE_SESSIONS)) \
+	  --out $(CLOSURE_DIR)/summary.rpt && echo "Closure report: $(CLOSURE_DIR)/summary.rpt"
+
+# Show the closure report failing on the final layout with its hold buffers renamed
+test-closure: $(CLOSURE_DEF)
+	mkdir -p build/tests
+	sed 's/\bhold\([0-9]\)/delay\1/g' $(CLOSURE_DEF) > build/tests/no_hold_buffers.def
+	DEF=build/tests/no_hold_buffers.def MODE=func MODE_SDC=constraints/func.sdc CORNER=fast \
+	  OUT_DIR=build/tests $(CLOSURE_REPORT) > build/tests/no_hold_buffers.log 2>&1; \
+	  status=$$?; grep -E '^closure_report' build/tests/no_hold_buffers.log | tail -n 3; \
+	  if [ $$status -eq 2 ] && grep -q '^closure_report: FAIL no hold buffers' build/tests/no_hold_buffers.log; then \
+	    echo "test-closure: the report failed on the layout without hold buffers as it must"; \
+	  else \
+	    echo "test-closure: the report did not fail (exit $$status)"; exit 1; \
+	  fi
+
 # Own drop report at 1.25 times the workload's power, from the sign-off command's last run
 IR_DIR ?= build/signoff/$(DESIGN)/ir
 .PHONY: ir-report test-ir-report
@@ -234,7 +272,7 @@ ir-report:
 
 # Show the drop report failing on a limit that the grid cannot meet
 test-ir-report:
-	@python3 scripts/ir_report.py $(IR_DIR) --limit-mv 1 > build/tests/ir_limit.log 2>&1; status=$$?; \
+	@mkdir -p build/tests; python3 scripts/ir_report.py $(IR_DIR) --limit-mv 1 > build/tests/ir_limit.log 2>&1; status=$$?; \
 	  tail -n 1 build/tests/ir_limit.log; \
 	  if [ $$status -eq 1 ]; then echo "test-ir-report: the report failed on the bad limit as it must"; \
 	  else echo "test-ir-report: the report did not fail (exit $$status)"; exit 1; fi
@@ -243,16 +281,17 @@ test-ir-report:
 # modes, and the project's own checks on the final layout. Give SIGNOFF_OPTIONS=--record
 # to write the figures to runs/signoff.csv.
 SIGNOFF_OPTIONS ?=
-SIGNOFF_CHECKS := check-floorplan cell-report scan-shift clock-report ir-report sim
+SIGNOFF_CHECKS := check-floorplan cell-report test-cell-report scan-shift test-scan-shift clock-report \
+  test-clock-report ir-report test-ir-report closure test-closure sim
+SIGNOFF_CHECK_JOBS ?= 4
 .PHONY: signoff
 signoff: macro-views
 	$(MAKE) --no-print-directory finish
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_OPTIONS) || status=1; \
-	for step in $(SIGNOFF_CHECKS); do \
-	  echo "=== $$step"; \
-	  $(MAKE) --no-print-directory PLACE_STAGE=6_final $$step || { status=1; echo "=== $$step FAILED"; }; \
-	done; \
+	echo "=== project checks: $(SIGNOFF_CHECKS)"; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_CHECK_JOBS) --output-sync=target PLACE_STAGE=6_final \
+	  $(SIGNOFF_CHECKS) || { status=1; echo "=== project checks FAILED"; }; \
 	exit $$status
 
 clean-flow:
