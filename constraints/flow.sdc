@@ -23,6 +23,11 @@ set lite_mux [get_pins u_lite_clock_mux.u_clock_select/Y]
 create_generated_clock -name lite_clk_mux -combinational -source [get_ports lite_clk] -master_clock lite_clk $lite_mux
 set_clock_uncertainty -setup 28 [get_clocks lite_clk_mux]
 set_clock_uncertainty -hold 8 [get_clocks lite_clk_mux]
+# Keep 20 ps more hold slack on the paths between clk and the AXI4-Lite domain than on the
+# others, so that the chip may deliver the two clocks about 20 ps apart at the block's
+# pins. The sign-off modes time these paths with the plain 8 ps.
+set_clock_uncertainty -hold 28 -from [get_clocks clk] -to [get_clocks {lite_clk lite_clk_mux}]
+set_clock_uncertainty -hold 28 -from [get_clocks {lite_clk lite_clk_mux}] -to [get_clocks clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     # Add clk through the mux as in scan test, so that repair also sees the shift paths
     # between the two domains.
