@@ -115,9 +115,9 @@ That is inside the core tree's own spread of 54 ps, so paths between the two dom
 no more skew than paths within one, and the sign-off clocks and slack checks pass, but
 it is wider than the 1 ps of the first routed layout.
 
-.. image:: images/routed.png
+.. image:: images/routed_06d894e.png
    :width: 600
-   :alt: The routed layout after the ECO
+   :alt: The routed layout of commit 06d894e after the ECO
 
 Sign-off
 --------

@@ -39,10 +39,11 @@ if {[info exists ::env(HEAT_MAP)] && $::env(HEAT_MAP)} {
   lappend options -display_option {{Heat Maps/Estimated Congestion (RUDY)} true}
 }
 
-# Write the picture at 1600 pixels across
+# Write the picture at 1600 pixels across, or at IMAGE_PIXELS
+set pixels [expr {[info exists ::env(IMAGE_PIXELS)] ? $::env(IMAGE_PIXELS) : 1600}]
 set width [expr {[[[ord::get_db_block] getDieArea] dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 file delete $::env(IMAGE)
-save_image -resolution [expr {$width / 1600.0}] {*}$options $::env(IMAGE)
+save_image -resolution [expr {$width / double($pixels)}] {*}$options $::env(IMAGE)
 if {![file exists $::env(IMAGE)]} {
   puts "layout_image: no picture was written"
   exit 1
