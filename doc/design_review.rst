@@ -9,8 +9,8 @@ specification, except where the fix column says otherwise.
 
 The last column names the bench run, sign-off check or make target that covers the
 case. Bench runs are named by their plusargs, as in ``test=workload``. Layout figures
-come from the routed layout after the post-route ECO (commit 06d894e) and the whole
-sign-off run on it (``make signoff``), which passed every check of the sign-off command.
+come from the final routed layout (commit a041dd3) and the whole sign-off run on it
+(``make signoff``), which passed every check of the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +45,7 @@ sign-off run on it (``make signoff``), which passed every check of the sign-off 
      - 3,052 SRAM inputs each need 50 ps of hold. With macro clocks balanced to the registers or behind them, each needs 3 to 5 buffers at FF, 9,000 to 15,000 cells against about 7,000 for all repair and clock buffers.
      - high
      - Each macro's clock pin is hung on the register tree 40 ps ahead of its drivers. HB delay cells are allowed. LANES is set from the first placed cell count.
-     - ``make clock-report`` and the sign-off slack and clocks checks on the routed layout. At SS the SRAM clock pins arrive at 87.3 to 143.0 ps and the registers at 143.5 to 197.7 ps, and the worst hold slack is +7.6 ps at FF. Hold repair added 4,187 buffers after the tree and 3,271 after global routing, 7,458 in all, which is above the 7,000 expected here for all repair and clock buffers. LANES = 2 was set from the placed cell count (``make place``).
+     - ``make clock-report`` and the sign-off slack and clocks checks on the routed layout. At SS the SRAM clock pins arrive at 216.3 to 246.2 ps and the registers at 277.7 to 332.8 ps, and the worst hold slack is +4.1 ps at FF in func mode. The final layout holds 2,520 hold buffers, 13 of them on SRAM inputs; with padding of ends that met the margin, the layout of 06d894e held 7,462. LANES = 2 was set from the placed cell count (``make place``).
    * - 6
      - 136 / 3 = 45.3 cycles a product already exceeds 45, and load gaps and pass tails add more. Measured over one fold, the figure passes while the slice never sustains it.
      - medium
@@ -60,7 +60,7 @@ sign-off run on it (``make signoff``), which passed every check of the sign-off 
      - The fakeram Liberty files carry about 3 mW a macro of their own. Adding 2.0 and 1.2 mW on top gives 63 mW of SRAM power instead of 24.4 mW.
      - medium
      - Power and drop use a run-time copy of those files with the power groups removed. ``macro_power_mw`` must read 24.4 mW.
-     - the sign-off power check on the routed layout, which reports 24.4 mW of SRAM power beside 16.5 mW of standard cells
+     - the sign-off power check on the routed layout, which reports 24.4 mW of SRAM power beside 16.6 mW of standard cells
    * - 9
      - With ``scan_en`` held at 1, ASAP7 clock gates pass no edge in the timer, so the flow repairs no shift hold on gated registers and sign-off then finds it.
      - medium
@@ -105,7 +105,7 @@ sign-off run on it (``make signoff``), which passed every check of the sign-off 
      - The core reset synchronizer drove about 16,000 loads directly, which put −57 ps on the ``m_axis_tvalid`` path after placement.
      - medium
      - The synchronizer output loads ``core_reset_state`` for the core and two low-load copies that gate the west and east handshakes. The core reset now takes effect and ends one edge later, and the first transfer completes on the 4th edge after ``rst_n`` rises (interface, Resets).
-     - ``test=reset_core``, ``test=reset_both``, ``test=reset_done`` (first transfer on the 4th edge), and the sign-off slack check, whose worst func setup slack on the routed layout is +12.8 ps
+     - ``test=reset_core``, ``test=reset_both``, ``test=reset_done`` (first transfer on the 4th edge), and the sign-off slack check, whose worst func setup slack on the routed layout is +30.3 ps
    * - 18
      - The first placements missed setup by 90 ps at LANES = 3 and 99.6 ps at LANES = 2.
      - high

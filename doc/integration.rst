@@ -8,9 +8,9 @@ north-east corner left empty for the chip's process monitor. Its ports, register
 stream formats and reset behaviour are given in the *Wolin-FAU interface*. This page
 gives what you need to place, clock, power and test the block.
 
-Figures that depend on the layout come from the routed layout after the post-route ECO
-(commit 06d894e) and the whole sign-off run on it (``make signoff``), which passed every
-check of the sign-off command. What remains open for an integrator is listed at the end
+Figures that depend on the layout come from the final routed layout, built from a clean
+checkout of commit a041dd3, and the whole sign-off run on it (``make signoff``), which
+passed every check of the sign-off command and every project check. What remains open for an integrator is listed at the end
 of this page.
 
 Views
@@ -72,13 +72,12 @@ Clocks
      - 0 in functional operation, 1 for scan
 
 ``clk`` and ``lite_clk`` are synchronous, and the block times the paths between them
-with no synchronizer. The block's own lite clock tree has the same insertion delay as
-its core tree, so you must keep the two aligned at the ports, not only at the divider.
-In test mode the block moves its AXI4-Lite domain onto ``clk`` internally, and you can
-hold ``lite_clk`` low.
+with no synchronizer. In test mode the block moves its AXI4-Lite domain onto ``clk``
+internally, and you can hold ``lite_clk`` low.
 
 You need the insertion delay of each tree to balance the chip's clock to the block.
-``make clock-report`` gives it from the block's clock ports to its registers, in ps.
+``make clock-report`` gives it from the block's clock ports to its registers, in ps, on
+extracted wires. The figures are those of the final layout (commit a041dd3).
 
 .. list-table::
    :header-rows: 1
@@ -90,27 +89,35 @@ You need the insertion delay of each tree to balance the chip's clock to the blo
      - max
    * - ``clk``
      - SS
-     - 159.5
-     - 181.5
-     - 202.8
+     - 277.7
+     - 298.0
+     - 332.8
    * - ``clk``
      - FF
-     - 92.5
-     - 106.6
-     - 117.7
+     - 156.7
+     - 169.7
+     - 194.4
    * - ``lite_clk``
      - SS
-     - 171.8
-     - 180.6
-     - 182.9
+     - 286.4
+     - 292.2
+     - 301.9
    * - ``lite_clk``
      - FF
-     - 101.6
-     - 106.6
-     - 108.0
+     - 170.8
+     - 173.9
+     - 180.3
 
-The SRAM clock pins arrive earlier on purpose, at 103.5 to 142.1 ps at SS and 59.6 to
-82.5 ps at FF.
+The SRAM clock pins arrive earlier on purpose, at 216.3 to 246.2 ps at SS and 124.2 to
+144.2 ps at FF. The lite registers' mean insertion delay is matched to the core
+registers' within 5.8 ps at SS and 4.2 ps at FF.
+
+Deliver ``lite_clk`` at the block's pin between 23.1 ps before and 26.1 ps after ``clk``,
+at every corner. The window comes from the worst slack of the register paths between the
+two domains on the final layout: the paths from ``clk`` to ``lite_clk`` have 26.1 ps of
+hold slack at FF, and the paths back 23.1 ps, and both directions have more than 240 ps
+of setup slack. At SS alone the window is −45.0 to +94.2 ps. The block keeps 20 ps more
+hold slack on these paths than its sign-off constraints ask, for this purpose.
 
 Resets
 ------
@@ -209,7 +216,8 @@ input and a 10 fF load on each output.
 
 The derivation of these budgets is in the *Wolin-FAU specification*, section Timing.
 The port registers are among the registers of the clock report, so the spread of clock
-arrival at them is at most the skew of their tree.
+arrival at them is at most the skew of their tree, here from ``make clock-report`` on
+the final layout.
 
 .. list-table::
    :header-rows: 1
@@ -218,11 +226,11 @@ arrival at them is at most the skew of their tree.
      - skew at SS (ps)
      - skew at FF (ps)
    * - ``clk``
-     - 43.3
-     - 25.1
+     - 55.1
+     - 37.7
    * - ``lite_clk``
-     - 11.1
-     - 6.4
+     - 15.5
+     - 9.5
    * - ``scan_clk`` (shift mode)
      - 61.0
      - 32.9
@@ -326,15 +334,15 @@ the sustained workload.
    * - figure
      - value
    * - standard-cell power
-     - 16.5 mW
+     - 16.6 mW
    * - SRAM power (estimate)
      - 24.4 mW
    * - total
-     - 40.9 mW
+     - 41.1 mW
    * - static drop at that power, VDD / VSS
-     - 9.3 / 10.7 mV
+     - 9.8 / 10.7 mV
    * - static drop at 1.25 times that power, VDD
-     - 11.6 mV at (68.96, 123.39) um
+     - 12.2 mV at (77.30, 141.21) um
    * - static drop at 1.25 times that power, VSS
      - 13.3 mV at (16.62, 23.09) um
 
@@ -397,3 +405,5 @@ Open items
      - checked by
    * - abstract, timing views and parasitics
      - no make target yet
+   * - ``lite_clk`` within 23.1 ps before and 26.1 ps after ``clk`` at the block's pins
+     - your chip-level clock timing (see Clocks)

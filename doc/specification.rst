@@ -365,9 +365,9 @@ Sizing
 ------
 
 The first plan put the block at about 50,000 placed cells. That figure was an estimate,
-and it was low. The routed layout at ``LANES`` = 2 holds 76,900 placed
-standard cells (fill, taps and decaps excluded) beside its 13 SRAM macros, and the
-planned size is therefore about 77,000 placed cells at ``LANES`` = 2. The RTL is frozen
+and it was low. The final routed layout at ``LANES`` = 2 (commit a041dd3) holds 72,734
+placed standard cells (fill, taps and decaps excluded) beside its 13 SRAM macros, and the
+planned size is therefore about 73,000 placed cells at ``LANES`` = 2. The RTL is frozen
 and is neither padded nor cut to meet the estimate.
 
 Choice of LANES
@@ -527,8 +527,8 @@ Placed cells by origin
 The flow adds buffers and repair cells to the synthesized netlist. The split below is by
 instance name, which tells where each cell came from. It is printed by
 ``python3 scripts/cell_split.py build/flow/results/asap7/wolin_fau/eco/6_final.def``,
-which stops on any instance that fits none of the classes. ``make cell-report`` gives the
-same total of 76,900.
+which stops on any instance that fits none of the classes. The figures are those of the
+final layout (commit a041dd3), and ``make cell-report`` gives the same total.
 
 .. list-table::
    :header-rows: 1
@@ -539,49 +539,51 @@ same total of 76,900.
      - placed cells
    * - logic from synthesis
      - anonymous cells (``_N_``), registers and named cells of the RTL
-     - 59,248
+     - 59,005
    * - flip-flops among that logic
      - 17,941 swapped to scan flip-flops, 4 in the reset synchronizers
      - 17,945
    * - clock tree
-     - ``clkbuf_*`` (1,227), SRAM clock buffers ``*_clock_buffer`` (13),
-       ``lite_clock_delay*`` (2), clock gates (65), lite clock mux (2)
-     - 1,309
+     - ``clkbuf_*`` (1,207), SRAM clock buffers ``*_clock_buffer`` (13),
+       ``lite_clock_delay*`` (4), clock gates (65), lite clock mux (2)
+     - 1,291
    * - hold buffers
      - ``hold*``
-     - 7,462
+     - 2,520
    * - repair
-     - ``rebuffer*`` (6,919), ``load_slew*`` (574), ``remap*`` (437), ``wire*`` (6),
+     - ``rebuffer*`` (7,461), ``load_slew*`` (632), ``remap*`` (883), ``wire*`` (6),
        ``split*`` (0)
-     - 7,936
+     - 8,982
    * - port buffers
-     - ``input*``, ``output*`` (908), put-back input buffers ``port_buffer_*`` (2)
-     - 910
+     - ``input*``, ``output*`` (916), put-back input buffer ``port_buffer_*`` (1)
+     - 917
    * - scan
      - ``scan_out_reordered*``
      - 16
    * - tie cells
      - ``TIELO*``
-     - 19
+     - 3
    * - placed standard cells
      -
-     - 76,900
+     - 72,734
    * - fill, tap and decap
-     - ``FILLER*`` (811,037), ``TAPCELL*`` (7,313), ``DECAP*`` (6,520)
-     - 824,870
+     - ``FILLER*`` (829,917), ``TAPCELL*`` (7,313), ``DECAP*`` (5,122)
+     - 842,352
    * - SRAM macros
      - ``fakeram7_64x256`` (11), ``fakeram_256x64`` (2)
      - 13
 
-The layout keeps 59,315 of the 60,097 synthesized cells, counting the clock gates and
+The layout keeps 59,072 of the 60,097 synthesized cells, counting the clock gates and
 the clock mux. The flow removes the 116 buffers of synthesis, and repair removes or
-restructures 666 more cells, partly into the 437 remapped ones. The flow then
-adds 17,585 cells, 29% of the synthesized count. Hold and repair cells make up 88% of
+restructures 909 more cells, partly into the 883 remapped ones. The flow then adds
+13,662 cells, 23% of the synthesized count, and hold and repair cells make up 84% of
 those. The names tell a cell's origin, not its place, so a hold or repair buffer that
-was later put next to a port counts under hold or repair.
+was later put next to a port counts under hold or repair. The layout of commit 06d894e
+held 76,900 placed cells, 7,462 of them hold buffers, before hold repair stopped padding
+ends that already met its margin (see Clock tree).
 
-For planning, take the placed count as about 1.28 times the synthesized count at this
-clock and kit. At ``LANES`` = 2 the planned size is about 60,100 synthesized and 77,000
+For planning, take the placed count as about 1.21 times the synthesized count at this
+clock and kit. At ``LANES`` = 2 the planned size is about 60,100 synthesized and 73,000
 placed standard cells, with 13 SRAM macros.
 
 Throughput
@@ -962,7 +964,8 @@ final layout. The outline is fixed from here on.
    * - keep-out
      - (230.85, 136.62) to (307.80, 205.20) um, 76.95 × 68.58 um
    * - utilization over the core less the keep-out, ``make check-floorplan`` on the routed layout at LANES = 2 (taps included)
-     - 54.3% on the first routed layout, 54.1% after the post-route ECO (commit 06d894e)
+     - 54.3% on the first routed layout, 54.1% after the post-route ECO (commit 06d894e),
+       53.8% on the final layout (commit a041dd3)
    * - sign-off ``utilisation_pct`` over the whole core, for that layout
      - about 50%
 
@@ -1000,9 +1003,11 @@ are used. Each macro has a 5 um soft blockage at its pin edge.
      - x = 20.0, 50.72, y = 81.36
      - 20 um input column at the west edge
 
-Z1 bank 3 is flush with the keep-out. ``control_regs`` takes the column from
-x = 266.25 to 307.8 um east of the south row, and the output stage a 16 um column east
-of E bank 1. The channel at Z2 bank 2's pins is 30 um, half as wide again as the
+Z1 bank 3 is flush with the keep-out. The south row leaves the column from x = 266.25
+to 307.8 um free beside the control and test pins, and E bank 1 leaves a 16 um column
+for the output stage east of it. No region holds a unit: the placer put the control
+registers near the middle of the die (their registers' median is about (186, 76) um),
+beside the fold and cross-term units that read them. The channel at Z2 bank 2's pins is 30 um, half as wide again as the
 others, because the constant table's and that bank's read buses both leave through it
 and it was the most congested channel of the first global routes.
 
@@ -1010,7 +1015,7 @@ The lanes must stand at least 50 um (one bump pitch) from the keep-out, because 
 beside it draw their current from bumps beyond it. A placement region that held them
 there left a third of the middle band empty and made global routing overflow by 115,000
 tracks, so the lanes are placed freely and the floorplan check holds the distance
-instead: 77.9 um in the routed layout.
+instead: 75.8 um in the final layout.
 
 Pins
 ^^^^
@@ -1034,7 +1039,7 @@ Pins
      - x = 149.75 to 169.75
      - ``clk``, ``lite_clk``
      - 2
-   * - south, below ``control_regs``
+   * - south, at the east end
      - x = 256.25 to 307.8
      - ``s_axil_*``, ``scan_*``, ``rst_n``, ``lite_rst_n``, ``test_mode``, ``irq``
      - 143
@@ -1046,9 +1051,9 @@ Clock tree
 ----------
 
 Each clock has one tree from its port. The clock gates sit on the register tree. The
-lite clock tree's insertion delay is matched to that of the core tree, so that paths
-between ``clk`` and ``lite_clk`` see no more skew than paths within one domain, and the
-chip sees the same arrival for both.
+lite registers' insertion delay is matched to that of the core registers within about
+6 ps (see Lite clock match), so that paths between ``clk`` and ``lite_clk`` see no more
+skew than paths within one domain, and the chip sees nearly the same arrival for both.
 
 The tree builder would put the 13 SRAM clock pins on a macro tree of their own, whose
 arrival is not tied to the registers. Every SRAM input has a 50 ps hold time at every
@@ -1063,8 +1068,8 @@ leave registers directly, keep ample setup slack. The platform's HB delay cells 
 used for the hold repair that remains.
 
 The tree is built on LVT buffers from BUFx4f to BUFx16f. ``make clock-report`` gives
-the insertion delay, skew and slew of each tree in each sign-off mode. On the routed
-layout after the post-route ECO (commit 06d894e) it reads as follows, in ps.
+the insertion delay, skew and slew of each tree in each sign-off mode, on extracted wires.
+On the final routed layout (commit a041dd3) it reads as follows, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -1076,50 +1081,99 @@ layout after the post-route ECO (commit 06d894e) it reads as follows, in ps.
      - SRAM clock pins
    * - ``clk``, SS
      - 17,042
-     - 143.5 / 176.8 / 197.7
-     - 54.3
-     - 87.3 to 143.0
+     - 277.7 / 298.0 / 332.8
+     - 55.1
+     - 216.3 to 246.2
    * - ``clk``, FF
      - 17,042
-     - 82.8 / 103.6 / 115.5
-     - 32.7
-     - 49.8 to 82.4
+     - 156.7 / 169.7 / 194.4
+     - 37.7
+     - 124.2 to 144.2
    * - ``lite_clk``, SS
      - 903
-     - 155.7 / 164.5 / 167.0
-     - 11.3
+     - 286.4 / 292.2 / 301.9
+     - 15.5
      -
    * - ``lite_clk``, FF
      - 903
-     - 92.5 / 97.5 / 99.0
-     - 6.5
+     - 170.8 / 173.9 / 180.3
+     - 9.5
      -
    * - ``scan_clk``, SS (shift mode)
      - 17,945
-     - 141.7 / 175.4 / 197.7
-     - 56.0
-     - 87.3 to 143.0
+     - 277.7 / 297.3 / 332.8
+     - 55.1
+     - 216.3 to 246.2
    * - ``scan_clk``, FF (shift mode)
      - 17,945
-     - 82.8 / 102.9 / 115.5
-     - 32.7
-     - 49.8 to 82.4
+     - 156.7 / 169.9 / 194.4
+     - 37.7
+     - 124.2 to 144.2
 
 The SRAM clock pins arrive ahead of every register, as the hold scheme above requires.
-The two-stage delay chain ahead of the lite clock mux matches lite_clk to clk there
-within 5.5 ps by the tree builder's estimate; on the routed layout the mean insertion
-delay of the lite registers is 12.3 ps below that of the core registers at SS and 6.1 ps
-at FF, inside the core tree's own spread, so paths between the domains see no more skew
-than paths within one. (The first routed layout matched them within 1 ps.) The worst
-slew at a clock tree pin is 45.3 ps at SS and 22.9 ps at FF. Neither mode's constraints
-set a clock slew limit (``set_max_transition -clock_path``), so the clock report holds
-these slews to no limit; the sign-off clocks check holds them to 60 ps at TT, where the
-worst is 34.3 ps.
+The worst slew in the clock network is 87.8 ps at SS, at the input of the SRAM clock
+buffer of ``u_z1_bank2``, which hangs on a tree net through a long wire. Neither mode's
+constraints set a clock slew limit (``set_max_transition -clock_path``), so the clock
+report holds these slews to no limit, and the sign-off clocks check holds the register
+clock pins to 60 ps at TT. Until commit 4923b47 the clock report extracted the wires but
+never read them back into the timer, so its earlier figures had no wire delay in them
+(a mean of 176.8 ps at SS where the extracted layout of 06d894e gives 283.6 ps).
 
-Hold repair inserted 4,187 buffers after the tree and 3,271 more after global routing,
-7,458 in all. The chains are reordered by clock leaf after the tree, because chains
-stitched by location before it joined flip-flops on distant leaves and needed far more
-hold buffers.
+Lite clock match
+^^^^^^^^^^^^^^^^
+
+The lite registers hang behind the lite clock mux, which the tree builder treats as one
+sink of the ``clk`` tree, and it balances the registers behind the mux only within its
+skew bound. A delay chain ahead of the mux's functional input makes up the difference. The
+tree stage sizes it on the mean arrival of the 903 lite registers against that of the
+17,042 core registers at SS, on placement estimates: it adds whole stages while the lite
+registers are early, trims the cell of each stage, and compares the chain with one stage
+fewer. The post-route ECO trims the stages again on extracted wires, swapping each only
+between its LVT and SLVT twins, which share footprint and pins. Sized on the arrivals at
+the mux's two inputs instead, as up to commit 06d894e, the chain left the lite registers
+22.1 ps before the core registers' mean at SS on that layout's extracted wires.
+
+On the final layout the chain has four stages, and the lite registers' mean arrival is
+5.8 ps before the core registers' at SS and 4.2 ps after it at FF. The two trees scale
+differently between the corners, by about 10 ps, so one chain cannot match both.
+
+The paths between ``clk`` and the AXI4-Lite domain keep 20 ps more hold slack in the
+flow than the sign-off modes ask (``constraints/flow.sdc``), so that the chip may deliver
+the two clocks apart. From the worst slack of the register paths between the domains,
+``make clock-report`` derives how far ``lite_clk`` may arrive after ``clk`` at the pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - clk to lite_clk, setup / hold (ps)
+     - lite_clk to clk, setup / hold (ps)
+     - lite_clk after clk at the pins (ps)
+   * - SS
+     - 245.5 / 94.2
+     - 473.4 / 45.0
+     - −45.0 to +94.2
+   * - FF
+     - 575.2 / 26.1
+     - 680.2 / 23.1
+     - −23.1 to +26.1
+   * - both
+     -
+     -
+     - −23.1 to +26.1
+
+Hold repair
+^^^^^^^^^^^
+
+Hold is repaired after the tree, after global routing and in the post-route ECO, each
+time only at the ends that miss the 5 ps margin. The chains are reordered by clock leaf
+after the tree, because chains stitched by location before it joined flip-flops on
+distant leaves and needed far more hold buffers. The router's repair used to pad ends
+that already met the margin: the layout of 06d894e held 7,462 hold buffers, 4,187 from the
+tree stage and 3,271 from global routing, and 82% of them could have been taken out on
+the final wires. The final layout holds 2,520. The stages inserted 19 in placement, 2,156
+after the tree, 307 after global routing and 44 in the ECO, and later repair took a few
+out. The run record *Closure by class* counts them by endpoint class.
 
 Routing and the post-route ECO
 ------------------------------
@@ -1133,7 +1187,9 @@ After detailed routing, an ECO stage repairs the layout on extracted parasitics
 (``make eco``). It buffers and resizes for slew, capacitance, setup and hold, routes the
 touched nets again and extracts again, in rounds, and takes back a round that loses.
 The buffers at the ports are resized there but never removed, and the stage fails if a
-port loses its buffer. Fill cells, metal fill, the final report and the GDS merge follow
+port loses its buffer. Before the repair the stage trims the lite clock's delay chain
+(see Lite clock match), and its hold repair, like the earlier ones, adds buffers only at
+the ends that miss the margin. Fill cells, metal fill, the final report and the GDS merge follow
 the ECO. The platform's technology LEF has no antenna rules, so the router's antenna
 check reports no violation and sign-off has no antenna check to run.
 
@@ -1246,7 +1302,7 @@ DFFHQNx flip-flop is swapped for the SDFHx flip-flop of the same drive, with SE 
 ``scan_en``. After the first global placement the chains are stitched by location, and
 the chain list is written to the flow's results folder (``scan_chains.txt``). The first
 placement at LANES = 3 had 17,688 scan flip-flops, 1,105 or 1,106 a chain. The first
-routed layouts at LANES = 2 (commits 41fa982 and 06d894e) have 17,941 scan flip-flops, 1,121 or 1,122
+routed layouts at LANES = 2 (commits 41fa982, 06d894e and a041dd3) have 17,941 scan flip-flops, 1,121 or 1,122
 a chain, so a full shift takes 1,122 cycles, or 11.2 us at 100 MHz. The clock tree
 stage reorders each chain by clock leaf and rewrites the chain list.
 
@@ -1349,7 +1405,8 @@ mutant run before ``test=registers`` with ``test_mode=1`` was added caught 25 of
 mutants, below the check's 85%, while the control-logic set passed. With the test-mode run
 in place, the mutant check passed in the whole sign-off run on commit 06d894e, with 26 of
 30 and 19 of 20 caught. ``test=corners`` and the wider ``test=reset_core`` sweep were then
-added for the survivors, and the check catches 29 of 30 and 19 of 20. The E-bank hazard
+added for the survivors, and the check catches 29 of 30 and 19 of 20, also in the whole
+sign-off run on commit a041dd3. The E-bank hazard
 stage of the fold unit, once taken for unreachable with two lanes, is reached through an
 early ``tlast`` on T. Two survivors remain, and ``signoff/pending`` gives the reason for
 each: an inverted clock at one clock gate, which zero-delay simulation cannot show, and
@@ -1371,7 +1428,11 @@ The project's own checks cover what the sign-off command does not measure.
    * - ``make clock-report``
      - insertion delay, skew and slew at every clock tree pin in each sign-off mode
    * - ``make test-clock-report``
-     - that the clock report fails on a slew limit that no tree meets
+     - that the clock report fails on a slew limit that no tree meets, and on hold
+       uncertainty between ``clk`` and ``lite_clk`` that leaves no arrival window
+   * - ``make closure``, ``make test-closure``
+     - the closure report by class on the final layout, and that it fails on a layout
+       without hold buffers
    * - ``make early``
      - the sign-off constraint and tap checks on the placed design
    * - ``make equivalence``
@@ -1383,9 +1444,9 @@ The project's own checks cover what the sign-off command does not measure.
    * - ``make ir-report``
      - the static drop at 1.25 times the workload's power and its worst location on each rail, from the sign-off ir check
    * - ``make ci``
-     - the function checks, synthesis, the flow to the GDS, equivalence, ``make early`` on the placed design, and the floorplan, cell and scan shift checks on the final layout with their tests
+     - the function checks beside synthesis and the flow through placement, then equivalence of the placed netlist, ``make early`` on the placed DEF and the floorplan and scan check with its test, in about 12 minutes
    * - ``make signoff``
-     - the flow to the GDS, the whole sign-off command in both modes and the project's own checks on the final layout
+     - the flow to the GDS, the whole sign-off command in both modes, and the project's own checks on the final layout with their tests, four at a time
 
 ``make signoff-route`` runs only the slack, electrical and clocks checks of the sign-off
 command on the routed layout.
@@ -1393,10 +1454,10 @@ command on the routed layout.
 Where the figures come from
 ---------------------------
 
-Layout figures are from the routed layout of commit 06d894e, after the post-route ECO,
-and the whole sign-off run on it (``make signoff``, run record *Post-route ECO and the
-whole sign-off run*). That run passed
-every check of the sign-off command.
+Layout figures are from the final routed layout, built from a clean checkout of commit
+a041dd3, and the whole sign-off run on it (``make signoff``, run record *Closure by
+class on the frozen outline*). That run passed every check of the sign-off command and
+every project check.
 
 .. list-table::
    :header-rows: 1
@@ -1406,15 +1467,15 @@ every check of the sign-off command.
      - status
      - measured by
    * - placed cells, taps excluded
-     - 76,900
-     - above the estimate of about 50,000
+     - 72,734
+     - on the corrected plan of about 73,000 (see Sizing)
      - ``make cell-report``
    * - outline
      - 307.8 × 205.2 um, 63,160 um²
      - frozen
      - ``make floorplan``
    * - utilization over the core less the keep-out
-     - 54.1%
+     - 53.8%
      - meets 54% ± 2
      - ``make check-floorplan``
    * - product cycles
@@ -1426,15 +1487,15 @@ every check of the sign-off command.
      - meets the limit of 128
      - ``montgomery_lane_tb``
    * - worst setup slack, func at SS, extracted
-     - +12.8 ps
+     - +30.3 ps
      - met
      - sign-off slack check
    * - worst hold slack, func at FF
-     - +7.6 ps
+     - +4.1 ps
      - met
      - sign-off slack check
-   * - worst setup slack, shift at SS
-     - +531 ps, no failing hold path
+   * - worst slack, shift: setup at SS, hold at FF
+     - +691.9 ps, +3.0 ps
      - met
      - sign-off slack check
    * - slew, capacitance, port buffers
@@ -1442,15 +1503,16 @@ every check of the sign-off command.
      - met
      - sign-off electrical check
    * - insertion delay, skew, clock slew
-     - see Clock tree; port skew 32.5 ps, clock-pin slew 34.3 ps at TT
+     - see Clock tree; port skew 35.4 ps, clock-pin slew 31.6 ps at TT
      - met
      - ``make clock-report``, sign-off clocks check
    * - hold buffers
-     - 4,187 after the tree, 3,271 after global routing
+     - 2,520 in the final layout (2,156 after the tree, 307 after global routing, 44 in
+       the ECO, 19 in placement)
      - measured
-     - ``make cts``, ``make global-route``
+     - ``scripts/cell_split.py``, the flow's logs
    * - standard-cell power at TT over the workload's busy window
-     - 16.5 mW
+     - 16.6 mW
      - estimate
      - sign-off power check
    * - SRAM power
@@ -1458,15 +1520,15 @@ every check of the sign-off command.
      - estimate, reported by the power check
      - sign-off power check (``macro_power_mw``)
    * - drop at the workload's power, VDD / VSS
-     - 9.3 / 10.7 mV (1.33% / 1.52%)
+     - 9.8 / 10.7 mV (1.40% / 1.52%)
      - meets 2.17% a rail, an estimate through the SRAM power
      - sign-off ir check
    * - drop at 1.25 times the workload's power, VDD / VSS
-     - 11.6 mV at (68.96, 123.39) um, 13.3 mV at (16.62, 23.09) um
+     - 12.2 mV at (77.30, 141.21) um, 13.3 mV at (16.62, 23.09) um
      - meets 19 mV, an estimate
      - ``make ir-report``
    * - SLVT share
-     - 9.1%
+     - 7.7%
      - meets at most 25%
      - ``make cell-report``
    * - scan chains

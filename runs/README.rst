@@ -88,6 +88,17 @@ over the whole core, marked "whole core".
      - 2,975 tracks on 2,245 edges after global routing
      - 0 (router); sign-off drc passes
      - 54.1%
+   * - `closure by class <closure.rst>`__, whole sign-off from a clean checkout
+     - a041dd3 (RTL of fcdf469)
+     - GDS after the ECO, whole sign-off run and every project check
+     - 2
+     - 72,734
+     - +30.3 (sign-off, func SS, extracted)
+     - 0
+     - +3.0 (shift, FF)
+     - 2,455 tracks on 2,065 edges after global routing
+     - 0 (router); sign-off drc passes
+     - 53.8%
 
 The throughput figure comes from the bench, not from a layout: 30.39 cycles a product at
 three lanes and 45.01 at two (RTL of 0fb32c1), 45.05 at two after the timing fixes (RTL of
@@ -98,4 +109,4 @@ fail on T, which shows that run guards the reopening.
 The mutant figures come from the sign-off command's mutant check: 26 of 30, and 19 of 20
 in control logic, in both whole runs on the ECO layout, and 29 of 30 and 19 of 20 once
 ``test=corners`` was added (commit eb69412, section "Bench additions after the runs" of
-the post-route ECO record).
+the post-route ECO record), and 29 of 30 and 19 of 20 in the whole run on commit a041dd3.
