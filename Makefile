@@ -51,6 +51,7 @@ include tests/scan.mk
 help:
 	@echo "Targets: synth floorplan global-place place check-floorplan test-check-floorplan early equivalence bench ci"
 	@echo "         cts global-route route eco finish clock-report test-clock-report layout-image congestion-image signoff-route"
+	@echo "         closure views test-views drop-maps test-drop-maps unit-placement"
 
 # Start the flow afresh from the synthesized netlist whenever a flow input changes.
 # The flow is called with its synthesis outputs marked old, so that it never
@@ -296,3 +297,7 @@ signoff: macro-views
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# Hand-off views of the final layout and their load check, and the hand-off pictures
+include views.mk
+include images.mk
