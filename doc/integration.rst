@@ -16,33 +16,34 @@ of this page.
 Views
 -----
 
-Every view is built from a clean checkout. None of them is committed. The flow's
-results folder is ``build/flow/results/asap7/wolin_fau/base``.
+Every view is built from a clean checkout by ``make views``, after ``make finish`` or
+``make signoff``, into ``build/views/handoff``. None of them is committed. ``make views``
+then loads each view once, LEF, Liberty, netlists, SPEF and SDC in OpenROAD and the GDS in
+KLayout, and fails when one does not load; ``make test-views`` shows it failing on a
+truncated timing view, a pin on a missing layer and constraints that keep a Tcl variable.
+The folder's ``README.rst`` describes each file.
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - file
-     - made by
-   * - layout
-     - ``6_final.gds`` in the flow's results folder
-     - ``make finish``
-   * - placed and routed design
-     - ``6_final.def`` in the flow's results folder
-     - ``make finish``
-   * - bump map and feed points
-     - ``bump_map.csv`` and ``bump_sources.toml`` in the flow's results folder
-     - ``make floorplan``
-   * - scan chain order
-     - ``scan_chains.txt`` in the flow's results folder
-     - ``make global-place``, rewritten by ``make cts``
-   * - constraints, one file per mode
-     - ``constraints/func.sdc``, ``constraints/shift.sdc``
-     - committed sources
-   * - abstract, timing views per corner, parasitics per corner
-     - none yet
-     - no make target yet
+     - file in ``build/views/handoff``
+   * - routed layout
+     - ``wolin_fau.gds``
+   * - abstract, with VDD and VSS as M9 pins at the bump feed points
+     - ``wolin_fau.lef``
+   * - timing views at SS, TT and FF
+     - ``wolin_fau_ss.lib``, ``wolin_fau_tt.lib``, ``wolin_fau_ff.lib``
+   * - final netlist without and with fill, tap and decap cells
+     - ``wolin_fau.v``, ``wolin_fau_physical.v``
+   * - parasitics (the platform has one extraction corner)
+     - ``wolin_fau.spef``
+   * - constraints of each mode, every value a number
+     - ``wolin_fau_func.sdc``, ``wolin_fau_shift.sdc``
+   * - bump map, strap plan, scan chains and their order
+     - ``bump_map.csv``, ``strap_plan.csv``, ``scan_chains.csv``, ``scan_order.csv``
+   * - static drop per rail at 1.25 times the workload's power
+     - ``ir_drop.txt``
 
 When the timing views are written, each Liberty view must come from a session with
 only its own corner loaded, from the functional constraints without port driving
@@ -403,7 +404,5 @@ Open items
 
    * - item
      - checked by
-   * - abstract, timing views and parasitics
-     - no make target yet
    * - ``lite_clk`` within 23.1 ps before and 26.1 ps after ``clk`` at the block's pins
      - your chip-level clock timing (see Clocks)

@@ -979,6 +979,17 @@ Data flows from the west edge to the east edge. The macros' pins are on M4, all 
 macro's left edge, so a macro in R0 faces west and one in MY faces east. Only R0 and MY
 are used. Each macro has a 5 um soft blockage at its pin edge.
 
+The picture below (``make unit-placement``) shows the final placement with each unit's
+cells in their own colour. Registers take the unit of their name, and every other cell
+the unit most common among its already assigned neighbours, so buffers between two units
+take one side's colour. The input stream sits at the west edge beside the entry buffers,
+the lanes west of the middle, the arbiter, accumulator, cross-term and fold units in the
+middle, and the commit port and output stream toward the east edge.
+
+.. image:: ../runs/images/placement_units.png
+   :width: 700
+   :alt: Final placement with the cells of each unit in their own colour and the SRAM macros named
+
 .. list-table::
    :header-rows: 1
 
@@ -1206,6 +1217,20 @@ is linear in the current, so at the workload's own power the drop must stay with
 19 mV / 1.25 = 15.2 mV. Sign-off computes power and drop at TT, where the supply is
 0.70 V, so the limit that it holds is 15.2 / 700 = 2.17% on each of VDD and VSS. The
 block is one level fed at its bumps, so the whole figure is its own.
+
+On the final layout (commit a041dd3) the drop at 1.25 times the workload's power is
+12.2 mV on VDD, worst at (77.30, 141.21) um between the entry buffers and the lanes, and
+13.3 mV on VSS, worst at the supply node of ``u_z2_bank0``. Both figures rest on the
+assumed SRAM power and are estimates. ``make drop-maps`` draws each rail from the
+sign-off command's static solution, scaled as the drop report scales it.
+
+.. image:: ../runs/images/drop_vdd.png
+   :width: 700
+   :alt: VDD static drop at 1.25 times the workload's power, an estimate, with the bumps and the worst point
+
+.. image:: ../runs/images/drop_vss.png
+   :width: 700
+   :alt: VSS static drop at 1.25 times the workload's power, an estimate, with the bumps and the worst point
 
 SRAM power
 ^^^^^^^^^^
