@@ -289,7 +289,8 @@ directions, and the two rails alternate in a checkerboard that starts with VDD a
 (25, 25). Each bump has a 16 um square footprint above M9. The block draws no pad. Its
 feed points are the segments of its own rail's M9 straps inside the footprint, clipped
 at the keep-out edge. Your bump and package design must connect each bump to exactly
-those straps.
+those straps. The views give every site with its rail, centre and feed point in
+``bump_map.csv``, and the straps of each rail in ``strap_plan.csv``.
 
 The grid has 6 columns (x = 25 to 275 um) and 4 rows (y = 25 to 175 um). Without the
 site in the keep-out that leaves 23 bumps, 11 VDD and 12 VSS. Every footprint holds one
@@ -347,7 +348,8 @@ the sustained workload.
    * - static drop at 1.25 times that power, VSS
      - 13.3 mV at (16.62, 23.09) um
 
-Both rails stay within that limit.
+Both rails stay within that limit. The maps of both rails, with the bumps and the worst
+point, are in the *Wolin-FAU specification*, section Power grid and bumps.
 
 Routing layers
 --------------
@@ -384,9 +386,10 @@ Shift on ``clk`` at 100 MHz. Each scan flip-flop passes on the inverse of what i
 so a chain's output is its input inverted once for every flip-flop of the chain. The
 SRAMs are not on the chains, and their contents are not tested by scan. The two reset
 synchronizers are not on the chains either. The routed layout has 17,941 scan
-flip-flops, 1,121 or 1,122 a chain, so a full shift takes 1,122 cycles. The order of
-every chain is in ``scan_chains.txt``. The shift simulation of the final netlist
-passes through all 16 chains (``make scan-shift``).
+flip-flops, 1,121 or 1,122 a chain, so a full shift takes 1,122 cycles. The views give
+each chain's ports and length in ``scan_chains.csv`` and the order of every chain in
+``scan_order.csv``. The shift simulation of the final netlist passes through all 16
+chains (``make scan-shift``).
 
 SRAM power
 ----------

@@ -99,6 +99,17 @@ over the whole core, marked "whole core".
      - 2,455 tracks on 2,065 edges after global routing
      - 0 (router); sign-off drc passes
      - 53.8%
+   * - `release 1.0 <release_1_0.rst>`__, whole sign-off and views from a clean checkout
+     - 36d259e (layout of a041dd3)
+     - GDS, whole sign-off run, every project check, make views
+     - 2
+     - 72,734
+     - +30.3 (sign-off, func SS, extracted)
+     - 0
+     - +3.0 (shift, FF)
+     - 2,455 tracks on 2,065 edges after global routing
+     - 0 (router); sign-off drc passes
+     - 53.8%
 
 The throughput figure comes from the bench, not from a layout: 30.39 cycles a product at
 three lanes and 45.01 at two (RTL of 0fb32c1), 45.05 at two after the timing fixes (RTL of
