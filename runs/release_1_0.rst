@@ -90,8 +90,9 @@ against 12.4 s) are equal to those of the whole run on a041dd3.
 Not run
 -------
 
-- ``signoff run --release``, the sign-off command's release bars, was not run. It would
-  count the two project rows of ``signoff/pending`` (mutant survivors) as open.
+- ``signoff run --release``, the sign-off command's release bars, was not run. Under them
+  nothing may be open, and ``signoff/pending`` holds two project rows (the mutant
+  survivors); whether the bars count those rows was not tried.
 - The hand-off views are checked by loading each one once in OpenROAD and KLayout. They
   were not used to time or place the block inside a chip, and the SRAM-dependent arcs
   of the timing views are estimates, since the SRAM views are typical only.
