@@ -4,14 +4,7 @@ source [file join [file dirname [info script]] libraries.tcl]
 require_environment check_abstract {VIEWS_DIR VIEWS_WORK DESIGN FLOW_CONFIG PLATFORM_DIR}
 set views $::env(VIEWS_DIR)
 set design $::env(DESIGN)
-set failures {}
-
-proc check {name passed figure} {
-  puts [format "%-6s %-24s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $figure]
-  if {!$passed} {
-    lappend ::failures $name
-  }
-}
+source [file join [file dirname [info script]] check_lines.tcl]
 
 proc microns {value} {
   return [expr {double($value) / [[ord::get_db_tech] getDbUnitsPerMicron]}]

@@ -3,14 +3,7 @@
 source [file join [file dirname [info script]] libraries.tcl]
 require_environment check_netlist {NETLIST CORNER EXPECTED_INSTANCES PHYSICAL DESIGN FLOW_CONFIG PLATFORM_DIR}
 set design $::env(DESIGN)
-set failures {}
-
-proc check {name passed figure} {
-  puts [format "%-6s %-24s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $figure]
-  if {!$passed} {
-    lappend ::failures $name
-  }
-}
+source [file join [file dirname [info script]] check_lines.tcl]
 
 if {[catch {
   # Read the kit as a chip team would. The kit's own Liberty warns of timing
