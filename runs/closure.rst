@@ -205,10 +205,11 @@ capture minus launch arrival at FF of +0.6 ps median (10% to 90%: −7.1 to +8.6
 only 99 hops above +10 ps), and their flip-flops stood 3.1 um apart at the median (90%:
 11.2 um). On the final layout the 989 buffered hops read +1.3 ps median and 2.9 um.
 
-SRAM clock lead: right. Each SRAM clock pin is hung on the register tree 40 ps at FF
-ahead of the registers that drive its inputs. On 06d894e the lead was 32.4 to 45.9 ps
-and 15 buffers sat on SRAM inputs; on the final layout the lead is 24.0 to 48.1 ps at FF,
-13 buffers sit on SRAM inputs and the worst SRAM input has 7.4 ps of hold slack.
+SRAM clock advance: right. Each SRAM clock pin is hung on the register tree 40 ps at FF
+ahead of the registers that drive its inputs. On 06d894e the SRAM clocks came 32.4 to
+45.9 ps ahead and 15 buffers sat on SRAM inputs; on the final layout they come 24.0 to
+48.1 ps ahead at FF, 13 buffers sit on SRAM inputs and the worst SRAM input has 7.4 ps
+of hold slack.
 
 lite_clk alignment
 ------------------
