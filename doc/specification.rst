@@ -1433,10 +1433,24 @@ in place, the mutant check passed in the whole sign-off run on commit 06d894e, w
 added for the survivors, and the check catches 29 of 30 and 19 of 20, also in the whole
 sign-off run on commit a041dd3. The E-bank hazard
 stage of the fold unit, once taken for unreachable with two lanes, is reached through an
-early ``tlast`` on T. Two survivors remain, and ``signoff/pending`` gives the reason for
-each: an inverted clock at one clock gate, which zero-delay simulation cannot show, and
-the core-reset term of the start request, which only an ``rst_n`` pulse shorter than its
-minimum would expose.
+early ``tlast`` on T. Two survivors remain. The mutant check passes with them, so they
+are listed here rather than as open items.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - why the bench cannot catch it
+   * - an inverted clock at one accumulator sum's clock gate
+     - the register then loads on the falling edge the same value that it would load on
+       the next rising one, because its inputs are register outputs and nothing reads the
+       sum in between, so no port shows it in zero-delay simulation; it is a half-cycle
+       path that only timing can judge
+   * - the core-reset term of the start request stuck at 0
+     - the request then lasts one ``lite_clk`` cycle, and the start is taken on that same
+       edge whenever the core is out of reset, so a pass starts as before; only an
+       ``rst_n`` pulse of a single ``clk`` cycle, below the 4-cycle minimum, would show a
+       different outcome
 
 The project's own checks cover what the sign-off command does not measure.
 
