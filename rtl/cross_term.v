@@ -172,6 +172,7 @@ module cross_term #(
   modular_adder u_adder (
     .clk         (clk),
     .reset       (reset),
+    .scan_en     (scan_en),
     .in_valid    (select_valid),
     .in_subtract (select_subtract),
     .in_a        (select_a),

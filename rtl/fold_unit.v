@@ -145,6 +145,7 @@ module fold_unit (
   modular_adder u_adder (
     .clk         (clk),
     .reset       (reset),
+    .scan_en     (scan_en),
     .in_valid    (stage2_valid | u_prime_add),
     .in_subtract (1'b0),
     .in_a        (adder_a),

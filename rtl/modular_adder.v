@@ -3,6 +3,7 @@
 module modular_adder (
   input  wire         clk,
   input  wire         reset,
+  input  wire         scan_en,
   input  wire         in_valid,
   input  wire         in_subtract,
   input  wire [255:0] in_a,
@@ -85,11 +86,31 @@ module modular_adder (
     end
   endgenerate
 
+  // Clock the sum stage only for an operation, and the result stage only for its sum
+  // The data stages have no reset and are read only under out_valid, so they hold their
+  // last values while idle rather than load the inputs every cycle.
+  wire sum_clock;
+  wire result_clock;
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clock)
+  );
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (sum_valid),
+    .test_enable (scan_en),
+    .gated_clk   (result_clock)
+  );
+
   // Finish the low halves
   wire [127:0] direct_low_into = carries[127:0] | propagates[127:0] & {128{in_subtract}};
   wire [127:0] corrected_low_into = carries[383:256];
 
-  always @(posedge clk) begin
+  always @(posedge sum_clock) begin
     sum_subtract <= in_subtract;
     direct_low <= half_sums[127:0] ^ {direct_low_into[126:0], in_subtract};
     direct_low_carry <= direct_low_into[127];
@@ -102,7 +123,7 @@ module modular_adder (
   wire [127:0] direct_high_into = carries[255:128] | propagates[255:128];
   wire [127:0] corrected_high_into = carries[511:384] | propagates[511:384];
 
-  always @(posedge clk) begin
+  always @(posedge sum_clock) begin
     direct_high[127:0] <= half_sums[255:128] ^ {carries[254:128], 1'b0};
     direct_high[255:128] <= half_sums[255:128] ^ {direct_high_into[126:0], 1'b1};
     direct_high_carry <= {direct_high_into[127], carries[255]};
@@ -120,7 +141,7 @@ module modular_adder (
   // Take the corrected value when a - b borrows or a + b reaches q
   wire use_corrected = sum_subtract ? ~direct_carry : corrected_carry;
 
-  always @(posedge clk) begin
+  always @(posedge result_clock) begin
     result <= use_corrected ? {corrected_upper, corrected_low} : {direct_upper, direct_low};
   end
 

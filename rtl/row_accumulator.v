@@ -107,6 +107,7 @@ module row_accumulator (
   modular_adder u_adder (
     .clk         (clk),
     .reset       (reset),
+    .scan_en     (scan_en),
     .in_valid    (select_valid),
     .in_subtract (1'b0),
     .in_a        (select_sum),
