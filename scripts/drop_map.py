@@ -14,7 +14,7 @@ import numpy
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from ir_report import worst_point
-from unit_placement import InputError, Picture, pya, read_def, read_lef_sizes, start_in_klayout
+from unit_placement import InputError, Picture, pya, read_def, read_lef_sizes, repository_path, start_in_klayout
 
 RAILS = ("VDD", "VSS")
 # Viridis, from low to high drop
@@ -207,7 +207,7 @@ def draw_rail(rail, grid, worst, top, layout, bumps, args, path):
                      f"worst {worst['mv']:.2f} mV ({share:.2f}% of {args.supply:.2f} V, limit {args.limit_mv:g} mV) "
                      f"at {worst['instance']}/{worst['terminal']} on {worst['layer']}, "
                      f"{worst['workload_mv']:.2f} mV at the workload's power", size=14)
-        picture.text(picture.left, 60, picture.width + 300, 20, f"drop results: {Path(args.ir_dir).resolve()}",
+        picture.text(picture.left, 60, picture.width + 300, 20, f"drop results: {repository_path(args.ir_dir)}",
                      size=13, color="#404040")
 
         # Draw the colour bar

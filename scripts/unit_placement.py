@@ -51,6 +51,13 @@ class InputError(Exception):
     pass
 
 
+def repository_path(path):
+    """A path as seen from the repository's root when it lies inside it"""
+    root = Path(__file__).resolve().parent.parent
+    full = Path(os.path.abspath(path))
+    return str(full.relative_to(root)) if full.is_relative_to(root) else str(full)
+
+
 def unescape(name):
     return name.replace("\\", "")
 
@@ -411,7 +418,7 @@ def draw_layout(picture, layout, units, kinds, counts, args):
     # Write the title and the direction of the data flow
     right = picture.left + picture.width
     picture.text(picture.left, 8, picture.width, 30, "Placement by unit", size=22, bold=True)
-    picture.text(picture.left, 38, picture.width, 20, args.def_file, size=13, color="#404040")
+    picture.text(picture.left, 38, picture.width, 20, repository_path(args.def_file), size=13, color="#404040")
     pen = pya.QPen(pya.QColor("#000000"))
     pen.setWidth(2)
     painter.setPen(pen)
