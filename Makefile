@@ -52,6 +52,7 @@ help:
 	@echo "Targets: synth floorplan global-place place check-floorplan test-check-floorplan early equivalence bench ci"
 	@echo "         cts global-route route eco finish clock-report test-clock-report layout-image congestion-image signoff-route"
 	@echo "         closure views test-views drop-maps test-drop-maps unit-placement"
+	@echo "         power-breakdown test-power-breakdown"
 
 # Start the flow afresh from the synthesized netlist whenever a flow input changes.
 # The flow is called with its synthesis outputs marked old, so that it never
@@ -301,3 +302,4 @@ clean-flow:
 # Hand-off views of the final layout and their load check, and the hand-off pictures
 include views.mk
 include images.mk
+include power.mk
