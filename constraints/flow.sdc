@@ -87,6 +87,12 @@ set_input_delay {*}$lite -max 850 $lite_in
 set_input_delay {*}$lite -min 0 $lite_in
 set_output_delay {*}$lite -max 850 $lite_out
 set_output_delay {*}$lite -min 0 $lite_out
+# In scan test the tester drives these inputs against the scan clock at the core's mean
+# arrival, while the mux clocks the domain from clk through the lite tree, which arrives
+# later. Add that launch for hold once the scan clock exists.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_input_delay {*}$core -min 0 -add_delay $lite_in
+}
 
 # Interrupt
 set_output_delay {*}$lite -max 380 [get_ports irq]
