@@ -81,8 +81,36 @@ foreach inst [$block getInsts] {
   $inst setLocation $new_x $new_y
   incr moved
 }
+
+# Put the lite clock mux beside the two clock ports. Placement left it 110 um from them
+# along the die's edge, so the lite_clk root crossed an SRAM's edge, and one global route
+# priced that wire at 193 ps, which the post-route ECO could not take back.
+set port_x 0.0
+set port_y 0.0
+foreach port_name {clk lite_clk} {
+  set box [[$block findBTerm $port_name] getBBox]
+  set port_x [expr {$port_x + ([$box xMin] + [$box xMax]) / 4.0}]
+  set port_y [expr {$port_y + ([$box yMin] + [$box yMax]) / 4.0}]
+}
+set core [$block getCoreArea]
+set mux_x [expr {round(min(max($port_x, [$core xMin]), [$core xMax]))}]
+set mux_y [expr {round(min(max($port_y, [$core yMin]), [$core yMax]))}]
+regsub {\.[^.]*$} $::env(LITE_CLOCK_MUX) "" mux_prefix
+set mux_cells 0
+foreach inst [$block getInsts] {
+  if {[string first "$mux_prefix." [$inst getName]] == 0} {
+    $inst setLocation $mux_x $mux_y
+    incr mux_cells
+  }
+}
+if {$mux_cells == 0} {
+  error "clock tree preparation: no cells of $mux_prefix"
+}
+
 detailed_placement
 puts [format "Clock gates moved to their registers: %d, %.0f um in all" $moved $distance]
+puts [format "Lite clock mux: %d cells moved to (%.1f, %.1f) um, beside the clock ports" \
+        $mux_cells [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]]
 
 # Estimate clock wires on M5
 set_wire_rc -clock -layer M5
