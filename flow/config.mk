@@ -115,6 +115,11 @@ export HOLD_SLACK_MARGIN = 5
 # skipped and the hook repairs instead.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_repair.tcl
+# Timing repair there covers hold only. The global route's estimates put long port
+# wires 300 to 600 ps short of setup where the extracted layout meets it, and setup
+# repair on them kept about 700 buffers more to the end. The post-route ECO repairs
+# setup on extracted parasitics instead.
+export GLOBAL_ROUTE_REPAIR_ARGS = -hold
 
 # Detailed route and fill
 # Decap cells placed after routing break spacing to the wires, so the rows are

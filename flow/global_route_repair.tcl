@@ -8,12 +8,12 @@ source [file join [file dirname [info script]] port_buffers.tcl]
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair slew and capacitance with the port buffers free to be resized, then setup
-# and hold with them kept
+# Repair slew and capacitance with the port buffers free to be resized, then timing
+# as GLOBAL_ROUTE_REPAIR_ARGS says with them kept
 port_buffers_dont_touch 0
 repair_design_helper
 port_buffers_dont_touch 1
-repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
+repair_timing_helper {*}$::env(GLOBAL_ROUTE_REPAIR_ARGS) {*}$::env(HOLD_REPAIR_ARGS)
 
 # Legalize and route the changed nets again
 global_route -start_incremental
