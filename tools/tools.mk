@@ -4,9 +4,12 @@ SYNTH_TOOL ?= gatesyn
 ROUTER_EXE ?= /usr/local/bin/laypnr
 EQUIVALENCE_TOOL ?= eqcheck
 
-# Run the flow's OpenROAD steps on the router. -max_skew is the router's own tree
-# option: without a bound its tree builder spends skew on timing.
-CTS_TOOL_ARGS := -max_skew 60
+# Run the flow's OpenROAD steps on the router. -max_skew and -max_slew are the router's
+# own tree options: without a skew bound its tree builder spends skew on timing, and
+# without a slew aim it holds register clock pins to 32.6 ps, which took 1,207 tree
+# buffers, 7 to 11 levels and 298 ps of insertion at SS in release 1.0. At 50 ps the
+# tree has 973 buffers.
+CTS_TOOL_ARGS := -max_skew 60 -max_slew 50
 # The post-route ECO's repair, which the router does with a command of its own
 ROUTED_REPAIR_TCL := tools/routed_repair.tcl
 # Timing repair after the tree and after global routing adds hold buffers only where an
