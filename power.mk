@@ -25,7 +25,7 @@ $(POWER_DIR)/power_%.tsv: scripts/power_breakdown.tcl $(wildcard $(POWER_SIGNOFF
 	  fi
 
 power-breakdown: $(POWER_TABLES)
-	$(POWER_BREAKDOWN) $(POWER_SIGNOFF_DIR) $(POWER_DEF) --power-dir $(POWER_DIR) \
+	$(POWER_BREAKDOWN) $(POWER_SIGNOFF_DIR) $(POWER_DEF) --lef $(IMAGE_LEFS) --power-dir $(POWER_DIR) \
 	  --out $(POWER_DIR)/power_breakdown.rst --title "$(POWER_TITLE)" --source "$(POWER_SOURCE)"
 
 # Show the breakdown failing on a broken row of instances.tsv, a cell of no class, a report
@@ -57,7 +57,7 @@ test-power-breakdown: $(POWER_TABLES)
 	  name=$${case%%:*}; reason=$${case#*:}; tables=$(POWER_DIR); \
 	  [ $$name = no_tables ] && tables=$(POWER_TEST_DIR)/no_tables/tables; \
 	  echo "test-power-breakdown: $$name"; \
-	  $(POWER_BREAKDOWN) $(POWER_TEST_DIR)/$$name $(POWER_DEF) --power-dir $$tables \
+	  $(POWER_BREAKDOWN) $(POWER_TEST_DIR)/$$name $(POWER_DEF) --lef $(IMAGE_LEFS) --power-dir $$tables \
 	    --out $(POWER_TEST_DIR)/$$name.rst > $(POWER_TEST_DIR)/$$name.log 2>&1; result=$$?; \
 	  grep 'FAIL' $(POWER_TEST_DIR)/$$name.log; \
 	  if [ $$result -eq 1 ] && grep -q "^power breakdown: FAIL .*$$reason" $(POWER_TEST_DIR)/$$name.log; then \

@@ -11,7 +11,7 @@ from collections import Counter, defaultdict
 from pathlib import Path
 
 from cell_split import FLIP_FLOP, classify
-from unit_placement import UNITS, unit_of
+from unit_placement import UNITS, InputError, read_def, read_lef_sizes, unescape, unit_of
 
 GENERATOR = "scripts/power_breakdown.py"
 CORNERS = ("TT", "SS", "FF")
@@ -34,11 +34,6 @@ SESSION_HEADER = INSTANCE_HEADER + ["clock_internal_w", "clock_pin_internal_w"]
 FIGURES = ["power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw",
            "clock_power_mw", "sequential_power_mw", "combinational_power_mw", "macro_power_mw"]
 ACTIVITY = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
-PIN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
-
-
-class InputError(Exception):
-    pass
 
 
 def number(text, where):
@@ -121,59 +116,6 @@ def read_activity(path):
         if port not in activity:
             raise InputError(f"{path}: no activity of the port {port}")
     return activity
-
-
-def read_nets(path):
-    """Masters of the components and the (instance, pin) pairs of every net, with its use"""
-    masters = {}
-    nets = []
-    section = None
-    declared = {}
-    net = None
-    in_pins = False
-    with open_text(path) as handle:
-        for line_number, line in enumerate(handle, 1):
-            text = line.strip()
-            if section == "COMPONENTS":
-                if text.startswith("END COMPONENTS"):
-                    section = None
-                    continue
-                fields = text.split()
-                if text.startswith("+"):
-                    continue
-                if len(fields) < 3 or fields[0] != "-":
-                    raise InputError(f"{path}:{line_number}: unparsed component: {text[:80]}")
-                masters[fields[1].replace("\\", "")] = fields[2]
-            elif section == "NETS":
-                if text.startswith("END NETS"):
-                    section = None
-                    continue
-                if text.startswith("- "):
-                    net = {"pins": [], "use": "SIGNAL"}
-                    nets.append(net)
-                    in_pins = True
-                    text = text[2:].split(None, 1)[1] if len(text.split()) > 2 else ""
-                if net is None:
-                    raise InputError(f"{path}:{line_number}: unparsed net: {text[:80]}")
-                if in_pins:
-                    head, plus, _ = text.partition("+")
-                    net["pins"] += [(instance.replace("\\", ""), pin) for instance, pin in PIN.findall(head)]
-                    if plus:
-                        in_pins = False
-                use = re.search(r"\+\s*USE\s+(\w+)", text)
-                if use:
-                    net["use"] = use.group(1)
-            else:
-                match = re.match(r"^(COMPONENTS|NETS)\s+(\d+)\s*;", text)
-                if match:
-                    section = match.group(1)
-                    declared[section] = int(match.group(2))
-    for section, count in (("COMPONENTS", len(masters)), ("NETS", len(nets))):
-        if section not in declared:
-            raise InputError(f"{path}: no {section} section")
-        if count != declared[section]:
-            raise InputError(f"{path}: {count} {section.lower()} read, the section declares {declared[section]}")
-    return masters, nets
 
 
 def library_temperatures(paths):
@@ -312,6 +254,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("signoff_dir", metavar="SIGNOFF_DIR", help="results of the sign-off command for the design")
     parser.add_argument("def_file", metavar="DEF", help="final DEF")
+    parser.add_argument("--lef", nargs="+", required=True, help="LEF files with the sizes of the DEF's cells")
     parser.add_argument("--power-dir", required=True, help="folder of the power_CORNER.tsv tables of power_breakdown.tcl")
     parser.add_argument("--out", required=True, help="reStructuredText table to write")
     parser.add_argument("--title", default="Standard-cell power breakdown")
@@ -379,7 +322,10 @@ def run(args):
                              and Path(note).name.startswith("asap7sc7p5t_")]
         if not libraries[corner]:
             raise InputError(f"{path}: no list of standard-cell libraries")
-    masters, nets = read_nets(args.def_file)
+    layout = read_def(args.def_file, read_lef_sizes(args.lef))
+    masters = {record[0]: record[1] for record in layout["cells"] + layout["macros"]}
+    nets = [{"use": net["use"], "pins": [(unescape(instance), pin) for instance, pin in net["pins"]]}
+            for net in layout["nets"]]
     print(f"power breakdown: {len(masters)} components and {len(nets)} nets in {args.def_file}")
     for name in standard:
         if masters.get(name) != instances[name][0]:
