@@ -8,9 +8,9 @@ north-east corner left empty for the chip's process monitor. Its ports, register
 stream formats and reset behaviour are given in the *Wolin-FAU interface*. This page
 gives what you need to place, clock, power and test the block.
 
-Figures that depend on the layout come from the final routed layout, built from a clean
-checkout of commit a041dd3, and the whole sign-off run on it (``make signoff``), which
-passed every check of the sign-off command and every project check. What remains open for an integrator is listed at the end
+Figures that depend on the layout come from the layout of release 1.1, built from a
+clean checkout of commit 232a1cf, and the whole sign-off run on it (``make signoff``),
+which passed every check of the sign-off command and every project check. What remains open for an integrator is listed at the end
 of this page.
 
 Views
@@ -78,7 +78,7 @@ internally, and you can hold ``lite_clk`` low.
 
 You need the insertion delay of each tree to balance the chip's clock to the block.
 ``make clock-report`` gives it from the block's clock ports to its registers, in ps, on
-extracted wires. The figures are those of the final layout (commit a041dd3).
+extracted wires. The figures are those of the release 1.1 layout (commit 232a1cf).
 
 .. list-table::
    :header-rows: 1
@@ -90,34 +90,34 @@ extracted wires. The figures are those of the final layout (commit a041dd3).
      - max
    * - ``clk``
      - SS
-     - 277.7
-     - 298.0
-     - 332.8
+     - 263.4
+     - 291.0
+     - 317.2
    * - ``clk``
      - FF
-     - 156.7
-     - 169.7
-     - 194.4
+     - 148.6
+     - 168.2
+     - 189.4
    * - ``lite_clk``
      - SS
-     - 286.4
-     - 292.2
-     - 301.9
+     - 280.4
+     - 287.7
+     - 300.1
    * - ``lite_clk``
      - FF
-     - 170.8
-     - 173.9
-     - 180.3
+     - 164.9
+     - 172.1
+     - 179.8
 
-The SRAM clock pins arrive earlier on purpose, at 216.3 to 246.2 ps at SS and 124.2 to
-144.2 ps at FF. The lite registers' mean insertion delay is matched to the core
-registers' within 5.8 ps at SS and 4.2 ps at FF.
+The SRAM clock pins arrive earlier on purpose, at 196.7 to 267.1 ps at SS and 119.3 to
+151.0 ps at FF. The lite registers' mean insertion delay is matched to the core
+registers' within 3.3 ps at SS and 3.9 ps at FF.
 
-Deliver ``lite_clk`` at the block's pin between 23.1 ps before and 26.1 ps after ``clk``,
+Deliver ``lite_clk`` at the block's pin between 21.7 ps before and 29.4 ps after ``clk``,
 at every corner. The window comes from the worst slack of the register paths between the
-two domains on the final layout: the paths from ``clk`` to ``lite_clk`` have 26.1 ps of
-hold slack at FF, and the paths back 23.1 ps, and both directions have more than 240 ps
-of setup slack. At SS alone the window is −45.0 to +94.2 ps. The block keeps 20 ps more
+two domains on the release 1.1 layout: the paths from ``clk`` to ``lite_clk`` have 29.4
+ps of hold slack at FF, and the paths back 21.7 ps, and both directions have more than
+250 ps of setup slack. At SS alone the window is −31.3 to +91.2 ps. The block keeps 20 ps more
 hold slack on these paths than its sign-off constraints ask, for this purpose.
 
 Resets
@@ -227,20 +227,20 @@ the final layout.
      - skew at SS (ps)
      - skew at FF (ps)
    * - ``clk``
-     - 55.1
-     - 37.7
+     - 53.8
+     - 40.8
    * - ``lite_clk``
-     - 15.5
-     - 9.5
+     - 19.7
+     - 14.9
    * - ``scan_clk`` (shift mode)
-     - 61.0
-     - 32.9
+     - 53.8
+     - 40.8
 
 Pins and outline
 ----------------
 
-The outline is 307.8 × 205.2 um, with the origin at its south-west corner. The first
-routed layout holds 76,898 standard cells (taps excluded) and the 13 macros. Pins are on
+The outline is 307.8 × 205.2 um, with the origin at its south-west corner. The layout
+of release 1.1 holds 72,705 standard cells (taps excluded) and the 13 macros. Pins are on
 M4 and M6 along the west and east edges and on M5 and M7 along the south edge. The
 north edge has no pins.
 
@@ -336,17 +336,17 @@ the sustained workload.
    * - figure
      - value
    * - standard-cell power
-     - 16.6 mW
+     - 10.6 mW
    * - SRAM power (estimate)
      - 24.4 mW
    * - total
-     - 41.1 mW
+     - 35.0 mW
    * - static drop at that power, VDD / VSS
-     - 9.8 / 10.7 mV
+     - 9.6 / 10.5 mV
    * - static drop at 1.25 times that power, VDD
-     - 12.2 mV at (77.30, 141.21) um
+     - 12.0 mV at (68.96, 123.39) um
    * - static drop at 1.25 times that power, VSS
-     - 13.3 mV at (16.62, 23.09) um
+     - 13.1 mV at (16.62, 23.09) um
 
 Both rails stay within that limit. The maps of both rails, with the bumps and the worst
 point, are in the *Wolin-FAU specification*, section Power grid and bumps.
@@ -407,5 +407,5 @@ Open items
 
    * - item
      - checked by
-   * - ``lite_clk`` within 23.1 ps before and 26.1 ps after ``clk`` at the block's pins
+   * - ``lite_clk`` within 21.7 ps before and 29.4 ps after ``clk`` at the block's pins
      - your chip-level clock timing (see Clocks)

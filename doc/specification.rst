@@ -30,8 +30,12 @@ are for 2 lanes unless a run at 3 lanes is named.
 RTL and outline freeze
 ^^^^^^^^^^^^^^^^^^^^^^
 
-The RTL is frozen at commit fcdf469, the last commit that changed the RTL files and the
-design description: the layouts and sign-off runs recorded since then are of that RTL.
+The RTL was frozen at commit fcdf469 for release 1.0. Release 1.1 changes it once, at
+commit 8560fd0, which puts the modular adders' pipeline stages behind clock gates (see
+Modular adder). The reason comes from a report, the power breakdown of release 1.0
+(run record *Power breakdown of release 1.0*), in which those registers, loaded every
+cycle with an unchanged value, drew a quarter of the standard-cell power. The bench and
+its cases are unchanged.
 The outline is fixed at 307.80 × 205.20 um, a die area of 63,160 um², the 3:2 outline
 that 54% utilization gives from the routed cell area (see Floorplan, Outline). From
 here on, an RTL change needs a reason from a sign-off report, a review finding or a
@@ -199,6 +203,13 @@ later. Stage one computes a ± b and the value corrected by q (one carry-save le
 128-bit halves, with carry-select upper halves. Stage two resolves the carries and
 selects the result below q.
 
+Each stage is clocked through a clock gate that opens only for a valid operation
+(``in_valid`` for stage one, the stage-one valid bit for stage two). The data stages have
+no reset and hold their last values while idle, so ``out_result`` is defined only while
+``out_valid`` is asserted, and every user reads it only then. Clocked every cycle, the
+3,072 data registers of the three adders took 3.8 mW, almost half of the register power of
+release 1.0 at TT over the workload.
+
 Dispatch and ordering
 ^^^^^^^^^^^^^^^^^^^^^
 
@@ -365,10 +376,10 @@ Sizing
 ------
 
 The first plan put the block at about 50,000 placed cells. That figure was an estimate,
-and it was low. The final routed layout at ``LANES`` = 2 (commit a041dd3) holds 72,734
-placed standard cells (fill, taps and decaps excluded) beside its 13 SRAM macros, and the
-planned size is therefore about 73,000 placed cells at ``LANES`` = 2. The RTL is frozen
-and is neither padded nor cut to meet the estimate.
+and it was low. The routed layout of release 1.0 at ``LANES`` = 2 (commit a041dd3) held
+72,734 placed standard cells (fill, taps and decaps excluded) beside its 13 SRAM
+macros, and that of release 1.1 holds 72,705, so the planned size is about 73,000
+placed cells at ``LANES`` = 2. The RTL is neither padded nor cut to meet the estimate.
 
 Choice of LANES
 ^^^^^^^^^^^^^^^
@@ -528,59 +539,75 @@ The flow adds buffers and repair cells to the synthesized netlist. The split bel
 instance name, which tells where each cell came from. It is printed by
 ``python3 scripts/cell_split.py build/flow/results/asap7/wolin_fau/eco/6_final.def``,
 which stops on any instance that fits none of the classes. The figures are those of the
-final layout (commit a041dd3), and ``make cell-report`` gives the same total.
+release 1.1 layout, with release 1.0's (commit a041dd3) beside them, and ``make
+cell-report`` gives the same totals.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 52 20
+   :widths: 24 46 15 15
 
    * - origin
-     - instance or cell names
-     - placed cells
+     - instance or cell names (release 1.1)
+     - release 1.1
+     - release 1.0
    * - logic from synthesis
      - anonymous cells (``_N_``), registers and named cells of the RTL
+     - 58,774
      - 59,005
    * - flip-flops among that logic
      - 17,941 swapped to scan flip-flops, 4 in the reset synchronizers
      - 17,945
+     - 17,945
    * - clock tree
-     - ``clkbuf_*`` (1,207), SRAM clock buffers ``*_clock_buffer`` (13),
-       ``lite_clock_delay*`` (4), clock gates (65), lite clock mux (2)
+     - ``clkbuf_*`` (973), SRAM clock buffers ``*_clock_buffer`` (13),
+       ``lite_clock_delay*`` (6), clock gates (71), lite clock mux (2)
+     - 1,065
      - 1,291
    * - hold buffers
      - ``hold*``
+     - 3,634
      - 2,520
    * - repair
-     - ``rebuffer*`` (7,461), ``load_slew*`` (632), ``remap*`` (883), ``wire*`` (6),
+     - ``rebuffer*`` (6,577), ``load_slew*`` (578), ``remap*`` (1,118), ``wire*`` (14),
        ``split*`` (0)
+     - 8,287
      - 8,982
    * - port buffers
-     - ``input*``, ``output*`` (916), put-back input buffer ``port_buffer_*`` (1)
+     - ``input*``, ``output*``
+     - 926
      - 917
    * - scan
      - ``scan_out_reordered*``
      - 16
+     - 16
    * - tie cells
      - ``TIELO*``
      - 3
+     - 3
    * - placed standard cells
      -
+     - 72,705
      - 72,734
    * - fill, tap and decap
-     - ``FILLER*`` (829,917), ``TAPCELL*`` (7,313), ``DECAP*`` (5,122)
+     - ``FILLER*`` (828,622), ``TAPCELL*`` (7,313), ``DECAP*`` (4,952)
+     - 840,887
      - 842,352
    * - SRAM macros
      - ``fakeram7_64x256`` (11), ``fakeram_256x64`` (2)
      - 13
+     - 13
 
-The layout keeps 59,072 of the 60,097 synthesized cells, counting the clock gates and
-the clock mux. The flow removes the 116 buffers of synthesis, and repair removes or
-restructures 909 more cells, partly into the 883 remapped ones. The flow then adds
-13,662 cells, 23% of the synthesized count, and hold and repair cells make up 84% of
-those. The names tell a cell's origin, not its place, so a hold or repair buffer that
-was later put next to a port counts under hold or repair. The layout of commit 06d894e
-held 76,900 placed cells, 7,462 of them hold buffers, before hold repair stopped padding
-ends that already met its margin (see Clock tree).
+The release 1.1 layout keeps 58,847 of the 60,056 synthesized cells, counting the
+clock gates and the clock mux, and the flow adds 13,858 cells, 23% of the synthesized
+count, of which hold and repair cells make up 86%. The names tell a cell's origin, not
+its place, so a hold or repair buffer that was later put next to a port counts under
+hold or repair. The clock gates of the modular adders brought about 650 more hold
+buffers, and the tree's slew aim of 50 ps about 300 more, while the tree lost 278
+buffers and the repair after global routing, now for hold only, about 700 repair cells
+(run record *Power and area recovery for release 1.1*). The causes of each class in
+release 1.0 are traced in the run record *Cells added by the flow in release 1.0*. The
+layout of commit 06d894e held 76,900 placed cells, 7,462 of them hold buffers, before
+hold repair stopped padding ends that already met its margin (see Clock tree).
 
 For planning, take the placed count as about 1.21 times the synthesized count at this
 clock and kit. At ``LANES`` = 2 the planned size is about 60,100 synthesized and 73,000
@@ -965,7 +992,7 @@ final layout. The outline is fixed from here on.
      - (230.85, 136.62) to (307.80, 205.20) um, 76.95 × 68.58 um
    * - utilization over the core less the keep-out, ``make check-floorplan`` on the routed layout at LANES = 2 (taps included)
      - 54.3% on the first routed layout, 54.1% after the post-route ECO (commit 06d894e),
-       53.8% on the final layout (commit a041dd3)
+       53.8% in release 1.0 (commit a041dd3), 53.7% in release 1.1 (commit 232a1cf)
    * - sign-off ``utilisation_pct`` over the whole core, for that layout
      - about 50%
 
@@ -1078,9 +1105,13 @@ clock-to-output covers. The read path gains the same 40 ps, and the write paths,
 leave registers directly, keep ample setup slack. The platform's HB delay cells are
 used for the hold repair that remains.
 
-The tree is built on LVT buffers from BUFx4f to BUFx16f. ``make clock-report`` gives
+The tree is built on LVT buffers from BUFx4f to BUFx16f, to a clock-pin slew aim of
+50 ps. With the tree builder's default aim of 32.6 ps, each leaf drove about 18
+registers, and release 1.0's tree had 1,207 buffers in 7 to 11 levels, which drew 4.4 of
+its 16.6 mW. At 50 ps the tree has 973 buffers, at the cost of about 300 more hold
+buffers. ``make clock-report`` gives
 the insertion delay, skew and slew of each tree in each sign-off mode, on extracted wires.
-On the final routed layout (commit a041dd3) it reads as follows, in ps.
+On the release 1.1 layout (commit 232a1cf) it reads as follows, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -1092,38 +1123,40 @@ On the final routed layout (commit a041dd3) it reads as follows, in ps.
      - SRAM clock pins
    * - ``clk``, SS
      - 17,042
-     - 277.7 / 298.0 / 332.8
-     - 55.1
-     - 216.3 to 246.2
+     - 263.4 / 291.0 / 317.2
+     - 53.8
+     - 196.7 to 267.1
    * - ``clk``, FF
      - 17,042
-     - 156.7 / 169.7 / 194.4
-     - 37.7
-     - 124.2 to 144.2
+     - 148.6 / 168.2 / 189.4
+     - 40.8
+     - 119.3 to 151.0
    * - ``lite_clk``, SS
      - 903
-     - 286.4 / 292.2 / 301.9
-     - 15.5
+     - 280.4 / 287.7 / 300.1
+     - 19.7
      -
    * - ``lite_clk``, FF
      - 903
-     - 170.8 / 173.9 / 180.3
-     - 9.5
+     - 164.9 / 172.1 / 179.8
+     - 14.9
      -
    * - ``scan_clk``, SS (shift mode)
      - 17,945
-     - 277.7 / 297.3 / 332.8
-     - 55.1
-     - 216.3 to 246.2
+     - 263.4 / 290.5 / 317.2
+     - 53.8
+     - 196.7 to 267.1
    * - ``scan_clk``, FF (shift mode)
      - 17,945
-     - 156.7 / 169.9 / 194.4
-     - 37.7
-     - 124.2 to 144.2
+     - 148.6 / 168.3 / 189.4
+     - 40.8
+     - 119.3 to 151.0
 
-The SRAM clock pins arrive ahead of every register, as the hold scheme above requires.
-The worst slew in the clock network is 87.8 ps at SS, at the input of the SRAM clock
-buffer of ``u_z1_bank2``, which hangs on a tree net through a long wire. Neither mode's
+The SRAM clock pins arrive ahead of the registers that drive them, as the hold scheme
+above requires: 17 to 88 ps before each macro's earliest driver at SS and 16 to 46 ps
+at FF (``make closure``). The worst slew in the clock network is 158.9 ps at SS, at the input of
+the SRAM clock buffer of ``u_z1_bank0``, which hangs on a tree net through a long wire
+(87.8 ps at ``u_z1_bank2`` in release 1.0). Neither mode's
 constraints set a clock slew limit (``set_max_transition -clock_path``), so the clock
 report holds these slews to no limit, and the sign-off clocks check holds the register
 clock pins to 60 ps at TT. Until commit 4923b47 the clock report extracted the wires but
@@ -1135,7 +1168,10 @@ Lite clock match
 
 The lite registers hang behind the lite clock mux, which the tree builder treats as one
 sink of the ``clk`` tree, and it balances the registers behind the mux only within its
-skew bound. A delay chain ahead of the mux's functional input makes up the difference. The
+skew bound. Before the tree is built, the mux's two cells are placed beside the ``clk``
+and ``lite_clk`` ports on the south edge, so that the ``lite_clk`` root, the delay chain
+and the mux stay together there. Where placement left the mux 110 um along the edge,
+one global route priced the ``lite_clk`` root wire past an SRAM at 193 ps. A delay chain ahead of the mux's functional input makes up the difference. The
 tree stage sizes it on the mean arrival of the 903 lite registers against that of the
 17,042 core registers at SS, on placement estimates: it adds whole stages while the lite
 registers are early, trims the cell of each stage, and compares the chain with one stage
@@ -1144,9 +1180,10 @@ between its LVT and SLVT twins, which share footprint and pins. Sized on the arr
 the mux's two inputs instead, as up to commit 06d894e, the chain left the lite registers
 22.1 ps before the core registers' mean at SS on that layout's extracted wires.
 
-On the final layout the chain has four stages, and the lite registers' mean arrival is
-5.8 ps before the core registers' at SS and 4.2 ps after it at FF. The two trees scale
-differently between the corners, by about 10 ps, so one chain cannot match both.
+On the release 1.1 layout the chain has six stages, and the lite registers' mean
+arrival is 3.3 ps before the core registers' at SS and 3.9 ps after it at FF (5.8 and
+4.2 ps in release 1.0). The two trees scale differently between the corners, by about
+7 ps, so one chain cannot match both.
 
 The paths between ``clk`` and the AXI4-Lite domain keep 20 ps more hold slack in the
 flow than the sign-off modes ask (``constraints/flow.sdc``), so that the chip may deliver
@@ -1161,30 +1198,35 @@ the two clocks apart. From the worst slack of the register paths between the dom
      - lite_clk to clk, setup / hold (ps)
      - lite_clk after clk at the pins (ps)
    * - SS
-     - 245.5 / 94.2
-     - 473.4 / 45.0
-     - −45.0 to +94.2
+     - 259.8 / 91.2
+     - 443.4 / 31.3
+     - −31.3 to +91.2
    * - FF
-     - 575.2 / 26.1
-     - 680.2 / 23.1
-     - −23.1 to +26.1
+     - 550.5 / 29.4
+     - 659.0 / 21.7
+     - −21.7 to +29.4
    * - both
      -
      -
-     - −23.1 to +26.1
+     - −21.7 to +29.4
 
 Hold repair
 ^^^^^^^^^^^
 
 Hold is repaired after the tree, after global routing and in the post-route ECO, each
-time only at the ends that miss the 5 ps margin. The chains are reordered by clock leaf
+time only at the ends that miss the 5 ps margin. Setup is repaired after placement,
+after the tree and in the post-route ECO, but not after global routing, whose estimates
+put long port wires 300 to 600 ps short of setup where the extracted layout meets it. The chains are reordered by clock leaf
 after the tree, because chains stitched by location before it joined flip-flops on
 distant leaves and needed far more hold buffers. The router's repair used to pad ends
 that already met the margin: the layout of 06d894e held 7,462 hold buffers, 4,187 from the
 tree stage and 3,271 from global routing, and 82% of them could have been taken out on
-the final wires. The final layout holds 2,520. The stages inserted 19 in placement, 2,156
-after the tree, 307 after global routing and 44 in the ECO, and later repair took a few
-out. The run record *Closure by class* counts them by endpoint class.
+the final wires. Release 1.0 held 2,520. The release 1.1 layout holds 3,634. The stages
+inserted 25 in placement, 3,153 after the tree, 452 after global routing and 16 in the
+ECO, and later repair took a few out. By first endpoint class, 1,114 serve input ports
+(418 in release 1.0), 1,624 paths between functional registers (1,055), 882 scan hops
+(1,034) and 14 SRAM inputs (13). The run record *Power and area recovery for release
+1.1* gives the causes of the rise.
 
 Routing and the post-route ECO
 ------------------------------
@@ -1218,10 +1260,11 @@ is linear in the current, so at the workload's own power the drop must stay with
 0.70 V, so the limit that it holds is 15.2 / 700 = 2.17% on each of VDD and VSS. The
 block is one level fed at its bumps, so the whole figure is its own.
 
-On the final layout (commit a041dd3) the drop at 1.25 times the workload's power is
-12.2 mV on VDD, worst at (77.30, 141.21) um between the entry buffers and the lanes, and
-13.3 mV on VSS, worst at the supply node of ``u_z2_bank0``. Both figures rest on the
-assumed SRAM power and are estimates. ``make drop-maps`` draws each rail from the
+On the release 1.1 layout the drop at 1.25 times the workload's power is 12.0 mV on
+VDD, worst at (68.96, 123.39) um between the entry buffers and the lanes, and 13.1 mV on
+VSS, worst at the supply node of ``u_z2_bank0`` (12.2 and 13.3 mV in release 1.0). The
+SRAM estimate of 24.4 mW is 70% of the block's power, so the cells' 6 mW saving moved
+the drop little. Both figures rest on the assumed SRAM power and are estimates. ``make drop-maps`` draws each rail from the
 sign-off command's static solution, scaled as the drop report scales it.
 
 .. image:: ../runs/images/drop_vdd.png
@@ -1327,7 +1370,7 @@ DFFHQNx flip-flop is swapped for the SDFHx flip-flop of the same drive, with SE 
 ``scan_en``. After the first global placement the chains are stitched by location, and
 the chain list is written to the flow's results folder (``scan_chains.txt``). The first
 placement at LANES = 3 had 17,688 scan flip-flops, 1,105 or 1,106 a chain. The first
-routed layouts at LANES = 2 (commits 41fa982, 06d894e and a041dd3) have 17,941 scan flip-flops, 1,121 or 1,122
+routed layouts at LANES = 2 (commits 41fa982, 06d894e, a041dd3 and 232a1cf) have 17,941 scan flip-flops, 1,121 or 1,122
 a chain, so a full shift takes 1,122 cycles, or 11.2 us at 100 MHz. The clock tree
 stage reorders each chain by clock leaf and rewrites the chain list.
 
@@ -1431,7 +1474,8 @@ mutants, below the check's 85%, while the control-logic set passed. With the tes
 in place, the mutant check passed in the whole sign-off run on commit 06d894e, with 26 of
 30 and 19 of 20 caught. ``test=corners`` and the wider ``test=reset_core`` sweep were then
 added for the survivors, and the check catches 29 of 30 and 19 of 20, also in the whole
-sign-off run on commit a041dd3. The E-bank hazard
+sign-off runs on commits a041dd3 and 232a1cf, where the modular adders' new clock gates
+added no survivor. The E-bank hazard
 stage of the fold unit, once taken for unreachable with two lanes, is reached through an
 early ``tlast`` on T. Two survivors remain. The mutant check passes with them, so they
 are listed here rather than as open items.
@@ -1493,10 +1537,10 @@ command on the routed layout.
 Where the figures come from
 ---------------------------
 
-Layout figures are from the final routed layout, built from a clean checkout of commit
-a041dd3, and the whole sign-off run on it (``make signoff``, run record *Closure by
-class on the frozen outline*). That run passed every check of the sign-off command and
-every project check.
+Layout figures are from the release 1.1 layout, built from a clean checkout of commit
+232a1cf, and the whole sign-off run on it (``make signoff``, run record *Release 1.1*).
+That run passed every check of the sign-off command and every project check. Release
+1.0's figures are in the run record *Release 1.0*.
 
 .. list-table::
    :header-rows: 1
@@ -1506,7 +1550,7 @@ every project check.
      - status
      - measured by
    * - placed cells, taps excluded
-     - 72,734
+     - 72,705
      - on the corrected plan of about 73,000 (see Sizing)
      - ``make cell-report``
    * - outline
@@ -1514,7 +1558,7 @@ every project check.
      - frozen
      - ``make floorplan``
    * - utilization over the core less the keep-out
-     - 53.8%
+     - 53.7%
      - meets 54% ± 2
      - ``make check-floorplan``
    * - product cycles
@@ -1526,15 +1570,15 @@ every project check.
      - meets the limit of 128
      - ``montgomery_lane_tb``
    * - worst setup slack, func at SS, extracted
-     - +30.3 ps
+     - +11.2 ps
      - met
      - sign-off slack check
    * - worst hold slack, func at FF
-     - +4.1 ps
+     - +3.8 ps
      - met
      - sign-off slack check
    * - worst slack, shift: setup at SS, hold at FF
-     - +691.9 ps, +3.0 ps
+     - +455.4 ps, +3.8 ps
      - met
      - sign-off slack check
    * - slew, capacitance, port buffers
@@ -1542,16 +1586,16 @@ every project check.
      - met
      - sign-off electrical check
    * - insertion delay, skew, clock slew
-     - see Clock tree; port skew 35.4 ps, clock-pin slew 31.6 ps at TT
+     - see Clock tree; port skew 27.1 ps, clock-pin slew 38.9 ps at TT
      - met
      - ``make clock-report``, sign-off clocks check
    * - hold buffers
-     - 2,520 in the final layout (2,156 after the tree, 307 after global routing, 44 in
-       the ECO, 19 in placement)
+     - 3,634 in the final layout (3,153 after the tree, 452 after global routing, 16 in
+       the ECO, 25 in placement)
      - measured
      - ``scripts/cell_split.py``, the flow's logs
    * - standard-cell power at TT over the workload's busy window
-     - 16.6 mW
+     - 10.6 mW (16.6 mW in release 1.0)
      - estimate
      - sign-off power check
    * - SRAM power
@@ -1559,15 +1603,15 @@ every project check.
      - estimate, reported by the power check
      - sign-off power check (``macro_power_mw``)
    * - drop at the workload's power, VDD / VSS
-     - 9.8 / 10.7 mV (1.40% / 1.52%)
+     - 9.6 / 10.5 mV (1.37% / 1.50%)
      - meets 2.17% a rail, an estimate through the SRAM power
      - sign-off ir check
    * - drop at 1.25 times the workload's power, VDD / VSS
-     - 12.2 mV at (77.30, 141.21) um, 13.3 mV at (16.62, 23.09) um
+     - 12.0 mV at (68.96, 123.39) um, 13.1 mV at (16.62, 23.09) um
      - meets 19 mV, an estimate
      - ``make ir-report``
    * - SLVT share
-     - 7.7%
+     - 5.4%
      - meets at most 25%
      - ``make cell-report``
    * - scan chains
