@@ -1,7 +1,7 @@
 Closure by class on the frozen outline
 ======================================
 
-.. image:: images/routed.png
+.. image:: images/routed_a041dd3.png
    :width: 600
    :alt: The final routed layout of commit a041dd3
 

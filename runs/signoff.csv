@@ -2,16 +2,16 @@ name,figure,value
 wolin_fau,bench_busy_end_ns,138518
 wolin_fau,bench_busy_start_ns,977
 wolin_fau,bench_product_cycles,44.8
-wolin_fau,cell_area_um2,12385.5
+wolin_fau,cell_area_um2,12359.6
 wolin_fau,core_area_um2,63160.6
 wolin_fau,die_area_um2,63160.6
 wolin_fau,excepted_endpoints,8
 wolin_fau,exceptions,7
-wolin_fau,hold_slack_ns,0.002993
+wolin_fau,hold_slack_ns,0.003814
 wolin_fau,max_delays_ns,0.943
 wolin_fau,period_ns,0.943
-wolin_fau,power_mw,41.0718
-wolin_fau,setup_slack_ns,0.03027
-wolin_fau,synth_cells,60097
-wolin_fau,timed_endpoints,97224
-wolin_fau,wire_length_um,1.33876e+06
+wolin_fau,power_mw,35.0066
+wolin_fau,setup_slack_ns,0.011155
+wolin_fau,synth_cells,60043
+wolin_fau,timed_endpoints,97242
+wolin_fau,wire_length_um,1.34731e+06
