@@ -110,6 +110,39 @@ over the whole core, marked "whole core".
      - 2,455 tracks on 2,065 edges after global routing
      - 0 (router); sign-off drc passes
      - 53.8%
+   * - `power and area recovery <power_recovery.rst>`__, run 1 (modular adders gated)
+     - 8560fd0
+     - GDS after the ECO; sign-off slack, electrical, clocks and power
+     - 2
+     - 73,882
+     - +22.1 (sign-off, func SS, extracted)
+     - 0
+     - −5.4 (shift, FF)
+     - not recorded
+     - not recorded
+     - not measured
+   * - `power and area recovery <power_recovery.rst>`__, runs 2 to 6
+     - 8560fd0 with the flow of 533ba8a to 232a1cf
+     - GDS after the ECO (run 3 stopped in detailed routing)
+     - 2
+     - 72,705 to 77,487
+     - +1.1 to +6.0 (router's extraction after the ECO)
+     - not recorded
+     - +5.1 (router's extraction)
+     - not recorded
+     - 0 (router) in runs 2, 4, 5 and 6
+     - not measured
+   * - `release 1.1 <release_1_1.rst>`__, whole sign-off and views from a clean checkout
+     - 232a1cf (RTL of 8560fd0)
+     - GDS, whole sign-off run, every project check, make views, signoff --release
+     - 2
+     - 72,705
+     - +11.2 (sign-off, func SS, extracted)
+     - 0
+     - +3.8 (func and shift, FF)
+     - not recorded
+     - 0 (router); sign-off drc passes
+     - 53.7%
 
 The throughput figure comes from the bench, not from a layout: 30.39 cycles a product at
 three lanes and 45.01 at two (RTL of 0fb32c1), 45.05 at two after the timing fixes (RTL of
