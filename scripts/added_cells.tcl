@@ -38,21 +38,9 @@ set tag "$::env(MODE)_$corner"
 file mkdir $::env(OUT)
 
 # Load the corner's libraries
-source [file join [file dirname [info script]] flow_settings.tcl]
+source [file join [file dirname [info script]] views libraries.tcl]
 set settings [read_flow_settings added_cells $::env(FLOW_CONFIG) {ASAP7_USE_VT MACRO_NAMES}]
-set libraries {}
-foreach vt [dict get $settings ASAP7_USE_VT] {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    lappend libraries {*}[glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
-  }
-}
-foreach macro [dict get $settings MACRO_NAMES] {
-  lappend libraries $platform/lib/NLDM/$macro.lib
-}
-if {[llength $libraries] < 12} {
-  fail "the $corner libraries are missing from $platform"
-}
-foreach library $libraries {
+foreach library [corner_libraries added_cells $platform $settings $corner] {
   read_liberty $library
 }
 

@@ -30,24 +30,12 @@ foreach name {LAYOUT SDC FLOW_CONFIG} {
 set platform $::env(PLATFORM_DIR)
 
 # Load both flow corners
-source [file join [file dirname [info script]] flow_settings.tcl]
+source [file join [file dirname [info script]] views libraries.tcl]
 set settings [read_flow_settings placement_replay $::env(FLOW_CONFIG) \
                 {ASAP7_USE_VT MACRO_NAMES SLEW_MARGIN CAP_MARGIN TNS_END_PERCENT PLACE_DENSITY}]
 define_corners slow fast
 foreach {corner tag} {slow SS fast FF} {
-  set libraries {}
-  foreach vt [dict get $settings ASAP7_USE_VT] {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-      lappend libraries {*}[glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]
-    }
-  }
-  foreach macro [dict get $settings MACRO_NAMES] {
-    lappend libraries $platform/lib/NLDM/$macro.lib
-  }
-  if {[llength $libraries] < 12} {
-    fail "the $tag libraries are missing from $platform"
-  }
-  foreach library $libraries {
+  foreach library [corner_libraries placement_replay $platform $settings $tag] {
     read_liberty -corner $corner $library
   }
 }

@@ -31,21 +31,9 @@ foreach name {LAYOUT SDC FLOW_CONFIG TOOLS_CONFIG} {
 set platform $::env(PLATFORM_DIR)
 
 # Load the slow corner, at which the tree is built
-source [file join [file dirname [info script]] flow_settings.tcl]
+source [file join [file dirname [info script]] views libraries.tcl]
 set settings [read_flow_settings clock_tree_trial $::env(FLOW_CONFIG) {ASAP7_USE_VT MACRO_NAMES}]
-set libraries {}
-foreach vt [dict get $settings ASAP7_USE_VT] {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    lappend libraries {*}[glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
-  }
-}
-foreach macro [dict get $settings MACRO_NAMES] {
-  lappend libraries $platform/lib/NLDM/$macro.lib
-}
-if {[llength $libraries] < 12} {
-  fail "the SS libraries are missing from $platform"
-}
-foreach library $libraries {
+foreach library [corner_libraries clock_tree_trial $platform $settings SS] {
   read_liberty $library
 }
 read_db $::env(LAYOUT)
