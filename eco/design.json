@@ -1,0 +1,97 @@
+{
+  "top": "wolin_fau",
+  "files": [
+    "build/eco/rtl/clock_gate.v",
+    "build/eco/rtl/clock_mux.v",
+    "build/eco/rtl/reset_sync.v",
+    "build/eco/rtl/sram_64x256.v",
+    "build/eco/rtl/sram_256x64.v",
+    "build/eco/rtl/modular_adder.v",
+    "build/eco/rtl/word_multiplier.v",
+    "build/eco/rtl/montgomery_lane.v",
+    "build/eco/rtl/product_dispatch.v",
+    "build/eco/rtl/sparse_walker.v",
+    "build/eco/rtl/bank_arbiter.v",
+    "build/eco/rtl/row_accumulator.v",
+    "build/eco/rtl/cross_term.v",
+    "build/eco/rtl/fold_unit.v",
+    "build/eco/rtl/stream_in.v",
+    "build/eco/rtl/stream_out.v",
+    "build/eco/rtl/commit_port.v",
+    "build/eco/rtl/control_regs.v",
+    "build/eco/rtl/wolin_fau.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "lite_clk",
+      "period_ns": 1.886,
+      "target_ns": 1.886
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "lite_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "wolin_fau_tb",
+    "files": [
+      "tb/models/fakeram7_64x256.v",
+      "tb/models/fakeram_256x64.v",
+      "tb/wolin_fau_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=order",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=registers",
+      "+test=reset_core",
+      "+test=reset_lite",
+      "+test=reset_both",
+      "+test=reset_done",
+      "+test=registers +test_mode=1",
+      "+test=corners"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/wolin_model.py",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_product_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
