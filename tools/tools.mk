@@ -18,8 +18,11 @@ ROUTED_REPAIR_TCL := tools/routed_repair.tcl
 # buffers with the worst hold slack unchanged; the post-route ECO repairs hold again on
 # extracted wires.
 HOLD_REPAIR_ARGS := -hold_missed_only
+# The ECO of release 1.2 repairs its new paths with the same command (flow/eco/timing.tcl)
+ECO_REPAIR_TCL := tools/eco_repair.tcl
 FLOW_TOOLS = OPENROAD_EXE=$(ROUTER_EXE) CTS_TOOL_ARGS="$(CTS_TOOL_ARGS)" \
-  ROUTED_REPAIR_TCL=$(CURDIR)/$(ROUTED_REPAIR_TCL) HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)"
+  ROUTED_REPAIR_TCL=$(CURDIR)/$(ROUTED_REPAIR_TCL) HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)" \
+  ECO_REPAIR_TCL=$(CURDIR)/$(ECO_REPAIR_TCL)
 
 # Synthesis
 SYNTH_DIR := build/synth
@@ -36,6 +39,17 @@ $(SYNTH_DIR)/$(SYNTH_TOP).v: tools/synth.tcl tools/tools.mk $(SYNTH_SDC) design.
 	$(SYNTH_TOOL) tools/synth.tcl $(SYNTH_DIR) $(SYNTH_TOP) $(SYNTH_SDC) $(SYNTH_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E '^synthesis:|FLOW-040' $(SYNTH_DIR)/synth.log
+
+# Synthesis of the RTL with the ECO's change, whose netlist the ECO's edits and its
+# equivalence check take as the new design
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(SYNTH_TOP).v
+
+$(ECO_SYNTH_NETLIST): tools/synth.tcl tools/tools.mk $(SYNTH_SDC) $(ECO_DESIGN) $(ECO_RTL_FILES)
+	mkdir -p $(ECO_SYNTH_DIR)
+	$(SYNTH_TOOL) tools/synth.tcl $(ECO_SYNTH_DIR) $(SYNTH_TOP) $(SYNTH_SDC) $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -E '^synthesis:|FLOW-040' $(ECO_SYNTH_DIR)/synth.log
 
 # Synthesis with every unit kept, to count cells by unit. The layout never uses it.
 SYNTH_UNITS_DIR := build/synth-units
