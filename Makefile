@@ -5,13 +5,23 @@ SHELL := /bin/bash
 
 DESIGN := wolin_fau
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+# Release 1.2 signs off the ECO's layout under its own configuration; release 1.1's
+# layout stays buildable with make finish and its configuration signoff/$(DESIGN).toml
+SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
+SIGNOFF_DIR := build/signoff/$(DESIGN)_eco
+
+# Release 1.2 is an ECO on the routed database of release 1.1, with its RTL change as a
+# patch that make applies to a copy of the RTL (eco.mk)
+ECO_DIR := build/eco
+ECO_DESIGN := eco/design.json
+ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
 include tools/tools.mk
 include tb/bench.mk
+SIM_DESIGN := $(ECO_DESIGN)
 include tools/simulator.mk
 
 # Flow
@@ -20,8 +30,12 @@ RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN)/base
 # The post-route ECO and the finish run as a flow variant of their own, which starts
 # from the routed database of the base variant
 ECO_RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN)/eco
+# The ECO of release 1.2 runs as a flow variant of its own on the final database of
+# release 1.1, and its layout is the final one (eco.mk)
+PATCH_RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN)/patch
+FINAL_RESULTS := $(PATCH_RESULTS)
 # Results of a stage: the final layout is the ECO variant's
-stage_results = $(if $(filter 6_final,$(1)),$(ECO_RESULTS),$(RESULTS))
+stage_results = $(if $(filter 6_final,$(1)),$(FINAL_RESULTS),$(RESULTS))
 SYNTH_NETLIST := build/synth/$(DESIGN).v
 FLOW_SDC := constraints/flow.sdc
 TREE_HOOKS := flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_match.tcl flow/scan_reorder.tcl flow/port_buffers.tcl
@@ -168,9 +182,9 @@ IMAGE_DIR := build/images
 LAYOUT_IMAGE = QT_QPA_PLATFORM=offscreen FLOW_CONFIG=flow/config.mk PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   openroad -no_init -exit scripts/layout_image.tcl
 
-layout-image: $(ECO_RESULTS)/6_final.def
+layout-image: $(FINAL_RESULTS)/6_final.def
 	mkdir -p $(IMAGE_DIR)
-	DEF=$(ECO_RESULTS)/6_final.def IMAGE=$(IMAGE_DIR)/$(DESIGN).png $(LAYOUT_IMAGE)
+	DEF=$(FINAL_RESULTS)/6_final.def IMAGE=$(IMAGE_DIR)/$(DESIGN).png $(LAYOUT_IMAGE)
 
 congestion-image: $(RESULTS)/5_1_grt.def
 	mkdir -p $(IMAGE_DIR)
@@ -178,7 +192,7 @@ congestion-image: $(RESULTS)/5_1_grt.def
 
 # Timing, electrical and clock checks of the sign-off command on the routed layout
 SIGNOFF_ROUTE_DIR := build/signoff-route
-signoff-route: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
+signoff-route: $(FINAL_RESULTS)/6_final.def $(FINAL_RESULTS)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out $(SIGNOFF_ROUTE_DIR) -j $(FLOW_THREADS)
 
 # SRAM timing views with their power removed, since the specification's macro power is
@@ -213,11 +227,11 @@ test-check-floorplan: $(PLACED_DEF)
 # EARLY_OPTIONS="--out DIR" where another early run may be using the default folder.
 EARLY_OPTIONS ?=
 SIGNOFF_THREADS ?= $(FLOW_THREADS)
-early: $(PLACED_DEF)
+early: $(PLACED_DEF) $(ECO_RTL_FILES)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --early $(PLACED_DEF) $(EARLY_OPTIONS)
 
 SIGNOFF_FUNCTION ?= lock,design,bench,coverage,mutants
-signoff-function:
+signoff-function: $(ECO_RTL_FILES)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --only $(SIGNOFF_FUNCTION)
 
 # Continuous integration: the function checks of the sign-off command beside synthesis
@@ -234,7 +248,7 @@ ci:
 
 # Closure by class on the final layout: the worst paths, the hold buffers by endpoint
 # class, the scan hops and the SRAM clocks, one session for each mode and corner
-CLOSURE_DEF ?= $(ECO_RESULTS)/6_final.def
+CLOSURE_DEF ?= $(FINAL_RESULTS)/6_final.def
 CLOSURE_DIR := build/closure
 CLOSURE_SESSIONS := func_slow func_fast shift_slow shift_fast
 CLOSURE_REPORT = FLOW_CONFIG=flow/config.mk PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
@@ -267,7 +281,7 @@ test-closure: $(CLOSURE_DEF)
 	  fi
 
 # Own drop report at 1.25 times the workload's power, from the sign-off command's last run
-IR_DIR ?= build/signoff/$(DESIGN)/ir
+IR_DIR ?= $(SIGNOFF_DIR)/ir
 .PHONY: ir-report test-ir-report
 ir-report:
 	python3 scripts/ir_report.py $(IR_DIR)
@@ -284,11 +298,12 @@ test-ir-report:
 # to write the figures to runs/signoff.csv.
 SIGNOFF_OPTIONS ?=
 SIGNOFF_CHECKS := check-floorplan cell-report test-cell-report scan-shift test-scan-shift clock-report \
-  test-clock-report ir-report test-ir-report closure test-closure sim
+  test-clock-report ir-report test-ir-report closure test-closure sim test-clock-gates test-clock-gates-mutants \
+  test-control-regs test-control-regs-mutant test-eco-patch check-eco-frozen test-eco-frozen
 SIGNOFF_CHECK_JOBS ?= 4
 .PHONY: signoff
 signoff: macro-views
-	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_OPTIONS) || status=1; \
 	echo "=== project checks: $(SIGNOFF_CHECKS)"; \
@@ -303,3 +318,9 @@ clean-flow:
 include views.mk
 include images.mk
 include power.mk
+include eco.mk
+include eco/tests/clock_gates.mk
+
+# The clock gate check runs on the ECO's RTL
+test-clock-gates $(CLOCK_GATE_MUTANT_TARGETS): $(ECO_RTL_FILES)
+include eco/tests/control_regs.mk

@@ -3,12 +3,12 @@
 IMAGE_DIR ?= build/images
 IMAGE_TIMEOUT ?= 180
 IMAGE_TEST_DIR ?= build/tests/broken_ir
-IR_DIR ?= build/signoff/$(DESIGN)/ir
+IR_DIR ?= $(SIGNOFF_DIR)/ir
 
 # The layout, the bump map and the drop results are read where they stand. They are
 # plain paths and never prerequisites, because the flow inputs in the working tree are
 # newer than the built layout and make would otherwise start the flow.
-IMAGE_DEF := $(ECO_RESULTS)/6_final.def
+IMAGE_DEF := $(FINAL_RESULTS)/6_final.def
 IMAGE_BUMPS := $(RESULTS)/bump_map.csv
 IMAGE_MACROS := $(shell sed -n 's/^MACRO_NAMES *= *//p' flow/config.mk)
 IMAGE_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \

@@ -2,8 +2,8 @@
 
 # Standard-cell power by class and unit, from the sign-off command's power results.
 # Give POWER_SIGNOFF_DIR and POWER_DEF for another run, and POWER_DIR for the output.
-POWER_SIGNOFF_DIR ?= build/signoff/$(DESIGN)
-POWER_DEF ?= $(ECO_RESULTS)/6_final.def
+POWER_SIGNOFF_DIR ?= $(SIGNOFF_DIR)
+POWER_DEF ?= $(FINAL_RESULTS)/6_final.def
 POWER_DIR ?= build/power
 POWER_TITLE ?= Standard-cell power breakdown
 POWER_SOURCE ?= the sign-off results in $(POWER_SIGNOFF_DIR)

@@ -4,13 +4,13 @@ VIEWS_DIR ?= build/views/handoff
 VIEWS_WORK ?= $(VIEWS_DIR)-work
 VIEWS_THREADS ?= 4
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
-IR_DIR ?= build/signoff/$(DESIGN)/ir
+IR_DIR ?= $(SIGNOFF_DIR)/ir
 
 # Name the final layout by its real path, for which make has no rule, so that
 # the views are made from the layout as it stands and never start the flow.
 # Before the first flow run the path is the flow's own, and make builds the
 # layout first.
-VIEWS_LAYOUT := $(or $(realpath $(ECO_RESULTS)),$(ECO_RESULTS))
+VIEWS_LAYOUT := $(or $(realpath $(FINAL_RESULTS)),$(FINAL_RESULTS))
 VIEWS_ODB := $(VIEWS_LAYOUT)/6_final.odb
 VIEWS_DEF := $(VIEWS_LAYOUT)/6_final.def
 VIEWS_CHAINS := $(RESULTS)/scan_chains.txt

@@ -1,0 +1,102 @@
+# Release 1.2: ECO on the routed database of release 1.1
+
+ECO_RTL_DIR := $(ECO_DIR)/rtl
+ECO_CONFIG := signoff/$(DESIGN)_eco.toml
+PATCH_LOGS := $(FLOW_DIR)/logs/asap7/$(DESIGN)/patch
+ECO_LIBERTY := $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_LVT_TT_nldm_2*.lib.gz)) \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib
+ECO_SDC := eco/constraints/clock_slew.sdc
+ECO_COMMON := flow/eco/eco_common.tcl
+ECO_STAGE = $(FLOW) FLOW_VARIANT=patch ECO_EDITS=$(CURDIR)/$(ECO_DIR)/edits.tcl $(3) \
+  RUN_SCRIPT=$(CURDIR)/flow/eco/$(1).tcl RUN_LOG_NAME_STEM=$(2) run > /dev/null \
+  || { tail -n 20 $(PATCH_LOGS)/$(2).log; exit 1; }; \
+  grep -E '^(ECO|Error)' $(PATCH_LOGS)/$(2).log
+
+.PHONY: eco-rtl eco-synth eco-edits eco-patch eco-timing final test-eco-patch
+
+# Apply the RTL change to a copy of the released RTL
+$(ECO_RTL_FILES) &: eco/rtl.patch $(RTL_FILES)
+	rm -rf $(ECO_RTL_DIR)
+	mkdir -p $(ECO_DIR)
+	cp -r rtl $(ECO_RTL_DIR)
+	patch -s -p2 -d $(ECO_RTL_DIR) < eco/rtl.patch
+	touch $(ECO_RTL_FILES)
+
+eco-rtl: $(ECO_RTL_FILES)
+
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+# Edits that carry the changed registers' logic and clock gates into the routed netlist
+$(ECO_DIR)/edits.tcl: $(ECO_SYNTH_NETLIST) $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def scripts/eco_patch.py
+	python3 scripts/eco_patch.py --new $(ECO_SYNTH_NETLIST) --layout $(ECO_RESULTS)/6_final.v \
+	  --def $(ECO_RESULTS)/6_final.def --liberty $(ECO_LIBERTY) --out $@ --summary $(ECO_DIR)/patch_summary.json
+
+eco-edits: $(ECO_DIR)/edits.tcl
+
+# Stages on the routed database, each saved, each started again when its inputs change
+$(PATCH_RESULTS)/7_1_patch.odb: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(ECO_DIR)/edits.tcl \
+    flow/eco/patch.tcl $(ECO_COMMON) $(ECO_SDC)
+	rm -rf $(FLOW_DIR)/{results,logs,reports,objects}/asap7/$(DESIGN)/patch
+	mkdir -p $(PATCH_RESULTS)
+	cp $(ECO_RESULTS)/6_final.odb $(PATCH_RESULTS)/7_0_start.odb
+	cat $(ECO_RESULTS)/6_final.sdc $(ECO_SDC) > $(PATCH_RESULTS)/7_0_start.sdc
+	@$(call ECO_STAGE,patch,7_1_patch)
+
+eco-patch: $(PATCH_RESULTS)/7_1_patch.odb
+
+# Repair of the new paths on extracted parasitics, then the setup margin, with the fill
+# cells of the start put back where they still fit
+$(PATCH_RESULTS)/5_2_route.odb: $(PATCH_RESULTS)/7_1_patch.odb flow/eco/timing.tcl $(ECO_COMMON) $(ECO_REPAIR_TCL)
+	@$(call ECO_STAGE,timing,7_4_timing,ECO_STAGE_IN=7_1_patch)
+
+# The simulator's runs take the ECO's RTL
+$(SIM_DIR)/files.f: $(ECO_RTL_FILES)
+
+eco-timing: $(PATCH_RESULTS)/5_2_route.odb
+
+# Fill cells, metal fill, the final report and the GDS of the ECO's layout
+$(PATCH_RESULTS)/6_final.def: $(PATCH_RESULTS)/5_2_route.odb $(FINISH_HOOKS)
+	$(FLOW) FLOW_VARIANT=patch do-5_3_fillcell do-5_route do-5_route.sdc do-finish
+
+$(PATCH_RESULTS)/6_final.gds: $(PATCH_RESULTS)/6_final.def
+	$(FLOW) FLOW_VARIANT=patch do-gds
+
+final: $(PATCH_RESULTS)/6_final.def $(PATCH_RESULTS)/6_final.gds
+
+# Show the patch failing on a new netlist whose register has another name than the layout's
+test-eco-patch: $(ECO_SYNTH_NETLIST) $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def
+	@mkdir -p build/tests/eco
+	@sed 's/u_control\.r_register\[0\]\$$_/u_control.r_register_renamed[0]$$_/' $(ECO_SYNTH_NETLIST) > build/tests/eco/renamed.v
+	@python3 scripts/eco_patch.py --new build/tests/eco/renamed.v --layout $(ECO_RESULTS)/6_final.v \
+	  --def $(ECO_RESULTS)/6_final.def --liberty $(ECO_LIBERTY) --out build/tests/eco/edits.tcl \
+	  --summary build/tests/eco/summary.json > build/tests/eco/renamed.log 2>&1; \
+	  status=$$?; tail -n 1 build/tests/eco/renamed.log; \
+	  if [ $$status -eq 1 ] && grep -q '^eco patch: FAIL .*not in the layout' build/tests/eco/renamed.log; then \
+	    echo "test-eco-patch: the patch failed on the renamed register as it must"; \
+	  else \
+	    echo "test-eco-patch: the patch did not fail on the renamed register (exit $$status)"; exit 1; \
+	  fi
+
+# The frozen table of the sign-off configuration lists exactly the cells that the ECO removed
+ECO_FROZEN_TABLE := signoff/$(DESIGN)_eco.frozen.toml
+ECO_FROZEN_LISTS := --swept $(PATCH_RESULTS)/7_1_removed.txt --hold $(PATCH_RESULTS)/7_3_hold_removed.txt
+.PHONY: eco-frozen-table check-eco-frozen test-eco-frozen
+
+eco-frozen-table: $(PATCH_RESULTS)/5_2_route.odb
+	python3 scripts/eco_frozen.py $(ECO_FROZEN_LISTS) --out $(ECO_FROZEN_TABLE)
+
+check-eco-frozen: $(PATCH_RESULTS)/5_2_route.odb
+	@python3 scripts/eco_frozen.py $(ECO_FROZEN_LISTS) --out $(ECO_FROZEN_TABLE) --check
+
+# Show the comparison failing on a table that misses one removed cell
+test-eco-frozen: $(PATCH_RESULTS)/5_2_route.odb
+	@mkdir -p build/tests/eco
+	@awk '/^  "/ && !done { done = 1; next } { print }' $(ECO_FROZEN_TABLE) > build/tests/eco/frozen_short.toml; \
+	  python3 scripts/eco_frozen.py $(ECO_FROZEN_LISTS) --out build/tests/eco/frozen_short.toml --check \
+	    > build/tests/eco/frozen_short.log 2>&1; \
+	  status=$$?; tail -n 1 build/tests/eco/frozen_short.log; \
+	  if [ $$status -eq 1 ] && grep -q '^eco frozen: FAIL .*differs' build/tests/eco/frozen_short.log; then \
+	    echo "test-eco-frozen: the comparison failed on the short table as it must"; \
+	  else \
+	    echo "test-eco-frozen: the comparison did not fail on the short table (exit $$status)"; exit 1; \
+	  fi
