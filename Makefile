@@ -140,6 +140,9 @@ eco: $(ECO_RESULTS)/5_2_route.odb
 
 finish: $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.gds
 
+# Sign-off constraints of each mode, which for release 1.2 add the clock slew limit
+MODE_SDC_DIR := eco/constraints
+
 # Clock tree report of a stage after the tree, in each sign-off mode
 CLOCK_STAGE ?= 6_final
 CLOCK_DEF = $(call stage_results,$(CLOCK_STAGE))/$(CLOCK_STAGE).def
@@ -153,7 +156,7 @@ clock-report: $(CLOCK_DEF)
 	@status=0; \
 	for mode in $(CLOCK_MODES); do \
 	  echo "Clock report, mode $$mode: $(CLOCK_DIR)/$(CLOCK_STAGE)_$$mode.log"; \
-	  DEF=$(CLOCK_DEF) MODE=$$mode MODE_SDC=constraints/$$mode.sdc $(CLOCK_REPORT) \
+	  DEF=$(CLOCK_DEF) MODE=$$mode MODE_SDC=$(MODE_SDC_DIR)/$$mode.sdc $(CLOCK_REPORT) \
 	    > $(CLOCK_DIR)/$(CLOCK_STAGE)_$$mode.log 2>&1 || status=1; \
 	  grep -E '^(clk|lite_clk|scan_clk|clock |crossing|window|FAIL|Note|Clock report)' $(CLOCK_DIR)/$(CLOCK_STAGE)_$$mode.log; \
 	done; \
@@ -259,7 +262,7 @@ closure: $(CLOSURE_DEF)
 	@status=0; \
 	for session in $(CLOSURE_SESSIONS); do \
 	  mode=$${session%_*}; corner=$${session#*_}; \
-	  DEF=$(CLOSURE_DEF) MODE=$$mode MODE_SDC=constraints/$$mode.sdc CORNER=$$corner OUT_DIR=$(CLOSURE_DIR) \
+	  DEF=$(CLOSURE_DEF) MODE=$$mode MODE_SDC=$(MODE_SDC_DIR)/$$mode.sdc CORNER=$$corner OUT_DIR=$(CLOSURE_DIR) \
 	    $(CLOSURE_REPORT) > $(CLOSURE_DIR)/$$session.log 2>&1 & \
 	done; \
 	for job in $$(jobs -p); do wait $$job || status=1; done; \
@@ -271,7 +274,7 @@ closure: $(CLOSURE_DEF)
 test-closure: $(CLOSURE_DEF)
 	mkdir -p build/tests
 	sed 's/\bhold\([0-9]\)/delay\1/g' $(CLOSURE_DEF) > build/tests/no_hold_buffers.def
-	DEF=build/tests/no_hold_buffers.def MODE=func MODE_SDC=constraints/func.sdc CORNER=fast \
+	DEF=build/tests/no_hold_buffers.def MODE=func MODE_SDC=$(MODE_SDC_DIR)/func.sdc CORNER=fast \
 	  OUT_DIR=build/tests $(CLOSURE_REPORT) > build/tests/no_hold_buffers.log 2>&1; \
 	  status=$$?; grep -E '^closure_report' build/tests/no_hold_buffers.log | tail -n 3; \
 	  if [ $$status -eq 2 ] && grep -q '^closure_report: FAIL no hold buffers' build/tests/no_hold_buffers.log; then \

@@ -1,32 +1,34 @@
 # Clock tree report
 
 # Usage: openroad -no_init -exit scripts/clock_report.tcl
-# with DEF (a layout after the clock tree), MODE (name), MODE_SDC (its
-# constraints), FLOW_CONFIG (flow/config.mk) and PLATFORM_DIR (the ASAP7
-# platform) in the environment. Exits 1 where a clock pin's slew is over the
-# SDC's clock slew limit, and 2 where the report cannot be made.
+# with DEF (a layout after the clock tree), MODE (name), MODE_SDC (the mode's
+# constraints, one file or several read in order), FLOW_CONFIG (flow/config.mk) and
+# PLATFORM_DIR (the ASAP7 platform) in the environment. Exits 1 where a clock pin's
+# slew is over the SDC's clock slew limit, and 2 where the report cannot be made.
 
 foreach name {DEF MODE MODE_SDC FLOW_CONFIG PLATFORM_DIR} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
+  if {![info exists ::env($name)] || [string trim $::env($name)] eq ""} {
     puts "clock_report: $name is not set"
     exit 2
   }
 }
-foreach name {DEF MODE_SDC FLOW_CONFIG} {
-  if {![file readable $::env($name)]} {
-    puts "clock_report: cannot read $::env($name)"
+foreach file [list $::env(DEF) $::env(FLOW_CONFIG) {*}$::env(MODE_SDC)] {
+  if {![file readable $file]} {
+    puts "clock_report: cannot read $file"
     exit 2
   }
 }
 set mode $::env(MODE)
 set platform $::env(PLATFORM_DIR)
 
-# Read the threshold voltages and macros from the flow settings
+# Read the threshold voltages, macros and lite clock cells from the flow settings
 source [file join [file dirname [info script]] flow_settings.tcl]
-set settings [read_flow_settings clock_report $::env(FLOW_CONFIG) {ASAP7_USE_VT MACRO_NAMES}]
+set settings [read_flow_settings clock_report $::env(FLOW_CONFIG) {ASAP7_USE_VT MACRO_NAMES LITE_CLOCK_MUX}]
 
-# Load both corners
-set corners {ss SS ff FF}
+# Load the three corners. Insertion delay and the lite clock window are given at the
+# setup and hold corners, and clock slews at all three.
+set corners {ss SS tt TT ff FF}
+set timing_corners {ss SS ff FF}
 define_corners {*}[dict keys $corners]
 dict for {corner tag} $corners {
   set libraries {}
@@ -49,7 +51,8 @@ dict for {corner tag} $corners {
 read_layout $platform [dict get $settings MACRO_NAMES] $::env(DEF)
 
 # Extract a routed layout, and estimate wires on a placed one. The extraction is written
-# and read back, since only a read SPEF annotates the timer.
+# to a temporary file and read back, since only a read SPEF annotates the timer, and the
+# layout's own folder may be read only.
 set block [ord::get_db_block]
 set routed 0
 foreach net [$block getNets] {
@@ -62,7 +65,7 @@ source $platform/setRC.tcl
 if {$routed} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  set spef [file join [file dirname $::env(DEF)] clock_report_$mode.spef]
+  close [file tempfile spef clock_report.spef]
   write_spef $spef
   read_spef $spef
   file delete $spef
@@ -87,7 +90,9 @@ if {$routed} {
 # Read the mode's constraints with the tree in place and the wires known, since the
 # port budgets take their reference register from the arrivals when they are read
 set ::clock_tree_built 1
-read_sdc $::env(MODE_SDC)
+foreach sdc $::env(MODE_SDC) {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 puts "Clock report: mode $mode, $parasitics, [file tail $::env(DEF)]"
 
@@ -117,9 +122,9 @@ proc largest_slew {pin corner} {
 }
 
 # Find the SDC's clock slew limits, by clock, in the constraints as the timer
-# holds them
+# holds them. A clock with several limits (rise and fall) keeps the smallest.
 set limits [dict create]
-set sdc_copy [file join [file dirname $::env(DEF)] clock_report_$mode.sdc]
+close [file tempfile sdc_copy clock_report.sdc]
 write_sdc -no_timestamp $sdc_copy
 set written [open $sdc_copy]
 foreach line [split [read $written] "\n"] {
@@ -132,7 +137,9 @@ foreach line [split [read $written] "\n"] {
     exit 2
   }
   foreach name $names {
-    dict set limits $name $limit
+    if {![dict exists $limits $name] || $limit < [dict get $limits $name]} {
+      dict set limits $name $limit
+    }
   }
 }
 close $written
@@ -152,6 +159,14 @@ foreach pin [get_pins -hierarchical *] {
     lappend sram_pins $pin
   }
 }
+set ports [[sta::top_instance] pin_iterator]
+while {[$ports has_next]} {
+  set pin [$ports next]
+  if {[sta::is_clock $pin]} {
+    lappend clock_pins $pin
+  }
+}
+$ports finish
 puts [format "%-14s %-3s %7s %9s %9s %9s %9s %9s" clock "" registers "min ps" "mean ps" "max ps" "skew ps" "SRAM ps"]
 foreach clock [all_clocks] {
   set name [get_name $clock]
@@ -164,7 +179,7 @@ foreach clock [all_clocks] {
       lappend registers $pin
     }
   }
-  dict for {corner tag} $corners {
+  dict for {corner tag} $timing_corners {
     set arrivals {}
     set sram_arrivals {}
     foreach pin $registers {
@@ -195,7 +210,59 @@ foreach clock [all_clocks] {
   }
 }
 
+# Name the kind of each clock network pin: the SRAM clock buffers are those that drive
+# an SRAM clock pin, and the lite clock's delay chain is named by the tree stage
+set register_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set register_pins [get_full_name $pin] 1
+}
+set sram_buffers [dict create]
+foreach pin $sram_pins {
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+    dict set sram_buffers [get_full_name [$driver instance]] 1
+  }
+}
+set lite_mux [dict get $settings LITE_CLOCK_MUX]
+set kinds [dict create]
+set kind_pins [dict create]
+foreach pin $clock_pins {
+  set pin_name [get_full_name $pin]
+  if {[$pin is_top_level_port]} {
+    set kind "input port"
+  } elseif {$pin in $sram_pins} {
+    set kind "SRAM clock pin"
+  } else {
+    set instance [$pin instance]
+    set instance_name [get_full_name $instance]
+    set cell [get_property $instance ref_name]
+    set side [expr {[get_property $pin direction] eq "input" ? "input" : "output"}]
+    if {[string match ICG* $cell]} {
+      set kind "ICG [get_property $pin lib_pin_name]"
+    } elseif {[dict exists $register_pins $pin_name]} {
+      set kind "register clock pin"
+    } elseif {[dict exists $sram_buffers $instance_name]} {
+      set kind "SRAM clock buffer $side"
+    } elseif {$instance_name eq $lite_mux} {
+      set kind "lite clock mux $side"
+    } elseif {[string match lite_clock_delay* $instance_name]} {
+      set kind "lite delay chain $side"
+    } elseif {[string match {BUF*} $cell] || [string match {INV*} $cell]} {
+      set kind "tree buffer $side"
+    } else {
+      set kind "other cell $side ($cell)"
+    }
+  }
+  dict set kinds $pin_name $kind
+  dict lappend kind_pins $kind $pin_name
+}
+
 # Slew at every pin of the clock network at each corner, against the SDC's limit
+set slews [dict create]
+dict for {corner tag} $corners {
+  foreach pin $clock_pins {
+    dict set slews $tag [get_full_name $pin] [largest_slew $pin $corner]
+  }
+}
 puts [format "%-14s %-3s %7s %9s %9s  %s" clock "" pins "limit ps" "worst ps" "worst pin"]
 foreach clock [all_clocks] {
   set name [get_name $clock]
@@ -214,19 +281,21 @@ foreach clock [all_clocks] {
     set worst_pin ""
     set over 0
     foreach pin $pins {
-      set slew [largest_slew $pin $corner]
+      set pin_name [get_full_name $pin]
+      set slew [dict get $slews $tag $pin_name]
       if {$slew eq ""} {
-        puts "FAIL   no slew at [get_full_name $pin] ($tag)"
+        puts "FAIL   no slew at $pin_name ($tag)"
         incr failures
         continue
       }
       if {$slew > $worst} {
         set worst $slew
-        set worst_pin [get_full_name $pin]
+        set worst_pin $pin_name
       }
       if {$limit ne "" && $slew > $limit} {
         if {$over < 10} {
-          puts [format "FAIL   %s %s slew %.1f ps over %s ps at %s" $name $tag $slew $limit [get_full_name $pin]]
+          puts [format "FAIL   %s %s slew %.1f ps over %s ps at %s (%s)" $name $tag $slew $limit $pin_name \
+                  [dict get $kinds $pin_name]]
         }
         incr over
       }
@@ -240,7 +309,45 @@ foreach clock [all_clocks] {
   }
 }
 if {[dict size $limits] == 0} {
-  puts "Note: the $mode constraints set no clock slew limit"
+  puts "Note: the $mode constraints set no clock slew limit (set_max_transition -clock_path), so no clock slew is judged"
+}
+
+# Worst slew of each kind of clock network pin, over every clock of the mode
+set tags [dict values $corners]
+puts [format "%-30s %6s %8s %8s %8s  %s" "slew by pin kind" pins {*}[lmap tag $tags {string cat "$tag ps"}] \
+        "worst pin at [lindex $tags 0]"]
+foreach kind [lsort [dict keys $kind_pins]] {
+  set members [dict get $kind_pins $kind]
+  set worst {}
+  set worst_pin "-"
+  foreach tag $tags {
+    set largest 0.0
+    foreach pin_name $members {
+      set slew [dict get $slews $tag $pin_name]
+      if {$slew ne "" && $slew >= $largest} {
+        set largest $slew
+        if {$tag eq [lindex $tags 0]} {
+          set worst_pin $pin_name
+        }
+      }
+    }
+    lappend worst $largest
+  }
+  puts [format "%-30s %6d %8.1f %8.1f %8.1f  %s" $kind [llength $members] {*}$worst $worst_pin]
+}
+
+# The worst clock network pins at the setup corner
+set ranked {}
+dict for {pin_name slew} [dict get $slews [lindex $tags 0]] {
+  if {$slew ne ""} {
+    lappend ranked [list $pin_name $slew]
+  }
+}
+puts [format "%-30s %8s %8s %8s  %s" "worst clock pins" {*}[lmap tag $tags {string cat "$tag ps"}] pin]
+foreach entry [lrange [lsort -real -decreasing -index 1 $ranked] 0 9] {
+  set pin_name [lindex $entry 0]
+  puts [format "%-30s %8.1f %8.1f %8.1f  %s" [dict get $kinds $pin_name] \
+          {*}[lmap tag $tags {dict get $slews $tag $pin_name}] $pin_name]
 }
 
 # Worst slack of the register paths from one clock to another at a corner, or an empty
@@ -273,7 +380,7 @@ if {[llength [get_clocks -quiet clk]] > 0 && [llength [get_clocks -quiet lite_cl
   puts [format "%-22s %-3s %11s %11s" crossing "" "setup ps" "hold ps"]
   set earliest ""
   set latest ""
-  dict for {corner tag} $corners {
+  dict for {corner tag} $timing_corners {
     set slacks [dict create]
     foreach {from to} {clk lite_clk lite_clk clk} {
       foreach path_delay {max min} {
