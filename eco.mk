@@ -44,10 +44,30 @@ $(PATCH_RESULTS)/7_1_patch.odb: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_fina
 
 eco-patch: $(PATCH_RESULTS)/7_1_patch.odb
 
-# Repair of the new paths on extracted parasitics, then the setup margin, with the fill
-# cells of the start put back where they still fit
-$(PATCH_RESULTS)/5_2_route.odb: $(PATCH_RESULTS)/7_1_patch.odb flow/eco/timing.tcl $(ECO_COMMON) $(ECO_REPAIR_TCL)
-	@$(call ECO_STAGE,timing,7_4_timing,ECO_STAGE_IN=7_1_patch)
+# Clock pins over the clock slew limit
+$(PATCH_RESULTS)/7_2_clock.odb: $(PATCH_RESULTS)/7_1_patch.odb flow/eco/clock.tcl flow/eco/clock_slew.tcl
+	@$(call ECO_STAGE,clock,7_2_clock,ECO_STAGE_IN=7_1_patch)
+
+# Repair of the new paths on extracted parasitics, with the cells of release 1.1 held
+$(PATCH_RESULTS)/7_3_repair.odb: $(PATCH_RESULTS)/7_2_clock.odb flow/eco/repair.tcl $(ECO_COMMON) $(ECO_REPAIR_TCL)
+	@$(call ECO_STAGE,repair,7_3_repair,ECO_STAGE_IN=7_2_clock)
+
+# Hold buffers that only the flow's clk launch on the AXI4-Lite inputs needs
+$(PATCH_RESULTS)/7_4_hold.odb: $(PATCH_RESULTS)/7_3_repair.odb flow/eco/hold.tcl flow/eco/hold_removal.tcl
+	@$(call ECO_STAGE,hold,7_4_hold,ECO_STAGE_IN=7_3_repair HOLD_REMOVAL_LIST=$(PATCH_RESULTS)/7_4_hold_removed.txt)
+
+# Setup margin by threshold-voltage swaps in the functional mode, then the same swaps
+# checked in scan shift
+$(PATCH_RESULTS)/7_5_setup.odb: $(PATCH_RESULTS)/7_4_hold.odb flow/eco/setup_swap.tcl
+	@$(call ECO_STAGE,setup_swap,7_5_setup,SETUP_SWAP_INPUT=$(PATCH_RESULTS)/7_4_hold.odb \
+	  SETUP_SWAP_OUTPUT=$(PATCH_RESULTS)/7_5_setup.odb)
+	@$(call ECO_STAGE,setup_swap,7_5_setup_shift,SETUP_SWAP_INPUT=$(PATCH_RESULTS)/7_5_setup.odb \
+	  SETUP_SWAP_CHECK=1 SETUP_SWAP_SDC=$(CURDIR)/constraints/shift.sdc SETUP_SWAP_LIST=$(PATCH_RESULTS)/7_5_setup.swaps)
+	cp $(PATCH_RESULTS)/7_4_hold.sdc $(PATCH_RESULTS)/7_5_setup.sdc
+
+# The start's fill cells put back where they still fit, for the flow's fill step
+$(PATCH_RESULTS)/5_2_route.odb: $(PATCH_RESULTS)/7_5_setup.odb flow/eco/close.tcl $(ECO_COMMON)
+	@$(call ECO_STAGE,close,7_6_close,ECO_STAGE_IN=7_5_setup)
 
 # The simulator's runs take the ECO's RTL
 $(SIM_DIR)/files.f: $(ECO_RTL_FILES)
@@ -79,7 +99,7 @@ test-eco-patch: $(ECO_SYNTH_NETLIST) $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_f
 
 # The frozen table of the sign-off configuration lists exactly the cells that the ECO removed
 ECO_FROZEN_TABLE := signoff/$(DESIGN)_eco.frozen.toml
-ECO_FROZEN_LISTS := --swept $(PATCH_RESULTS)/7_1_removed.txt --hold $(PATCH_RESULTS)/7_3_hold_removed.txt
+ECO_FROZEN_LISTS := --swept $(PATCH_RESULTS)/7_1_removed.txt --hold $(PATCH_RESULTS)/7_4_hold_removed.txt
 .PHONY: eco-frozen-table check-eco-frozen test-eco-frozen
 
 eco-frozen-table: $(PATCH_RESULTS)/5_2_route.odb

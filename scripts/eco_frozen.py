@@ -16,7 +16,7 @@ def fail(message):
 def read_names(path, what):
     try:
         with open(path) as handle:
-            names = [line.strip() for line in handle if line.strip()]
+            names = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
     except OSError as error:
         fail(f"no list of {what}: {error}")
     for name in names:

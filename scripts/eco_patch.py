@@ -13,6 +13,7 @@ PATTERN_BITS = 4096
 SUPPORT_LIMIT = 20
 GATE_DRIVES = 12
 FEEDER_DRIVES = 6
+TRUNK_DRIVES = 6
 MATCH_LEAST = 16
 CELL_SUFFIX = re.compile(r"_ASAP7_75t_(L|R|SL|SRAM)$")
 REGISTER_SUFFIX = re.compile(r"\$_[A-Z0-9_]+_$")
@@ -643,6 +644,7 @@ def main():
     # about their place in the tree's balance.
     gate_cells = []
     feeders = defaultdict(list)
+    trunk_loads = defaultdict(list)
     for gate, registers_behind in sorted(gates.items()):
         master, pins = new.instances[gate]
         if gate in layout.instances:
@@ -663,7 +665,7 @@ def main():
             new_nets[gated] = True
             new_cells[gate] = (re.sub(r"^ICGx\d+", "ICGx2", master), near)
             connections.append((gate, "GCLK", gated))
-            connections.append((gate, "CLK", feed_net))
+            trunk_loads[feed_net].append((gate, "CLK"))
             leaf = f"eco_clkbuf_leaf_{len(gate_cells)}"
             new_cells[leaf] = (re.sub(r"^BUFx\d+f?", "BUFx12f", leaf_master), near)
             connections.append((leaf, "A", gated))
@@ -683,10 +685,31 @@ def main():
             points = [new_cells[gate][1] for gate in cluster]
             new_cells[feeder] = (upper_master, (sum(point[0] for point in points) // len(points),
                                                 sum(point[1] for point in points) // len(points)))
-            connections.append((feeder, "A", feed_net))
+            trunk_loads[feed_net].append((feeder, "A"))
             connections.append((feeder, "Y", net))
             for gate in cluster:
                 connections.append((gate, "CLK", net))
+
+    # The new feeders and the large gates would crowd the one net that feeds them, so they
+    # hang in groups on new trunk buffers that stand beside that net's own buffer and are
+    # fed from the net above it, which keeps their depth in the tree and the upper net short
+    trunks = 0
+    for feed_net, hung in sorted(trunk_loads.items()):
+        twin, trunk_master, root_net = driver_of(feed_net)
+        twin_place = places[twin.replace("\\", "")]
+        where = {name: new_cells[name][1] for name, _ in hung}
+        pins_of = {name: pin for name, pin in hung}
+        count = -(-len(hung) // TRUNK_DRIVES)
+        for cluster in split_gates(sorted(where), count, where):
+            trunk = f"eco_clkbuf_trunk_{trunks}"
+            net = f"{trunk}_net"
+            trunks += 1
+            new_nets[net] = True
+            new_cells[trunk] = (trunk_master, twin_place)
+            connections.append((trunk, "A", root_net))
+            connections.append((trunk, "Y", net))
+            for name in cluster:
+                connections.append((name, pins_of[name], net))
 
     # Place the copied logic between its sources and its loads: each cell goes to the mean
     # of the nets it joins, a layout net counting at its driver, a new net at its pins

@@ -1,4 +1,4 @@
-# Timing of the patched block
+# Repair of the patched block
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_STAGE_IN).odb $::env(ECO_STAGE_IN).sdc
@@ -25,21 +25,12 @@ if {$kept < $port_buffers} {
 
 # Closing figures on the router's extraction
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/7_4_timing.spef
-read_spef $::env(RESULTS_DIR)/7_4_timing.spef
-puts "ECO timing cells: $cells_before before, [llength [$block getInsts]] after"
-puts "ECO timing slew violations: [sta::max_slew_violation_count]"
-puts "ECO timing capacitance violations: [sta::max_capacitance_violation_count]"
-puts "ECO timing worst setup slack: [sta::format_time [sta::worst_slack_cmd max] 1] ps"
-puts "ECO timing worst hold slack: [sta::format_time [sta::worst_slack_cmd min] 1] ps"
-write_db $::env(RESULTS_DIR)/7_4_timing.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/7_4_timing.sdc
-
-# Put back the start's fill cells that still fit, for the flow's fill step to finish
-lassign [eco_restore_fillers $::env(RESULTS_DIR)/7_0_fillers.txt] restored left
-puts "ECO fill cells of the start: $restored put back, $left left out"
-set out [open $::env(RESULTS_DIR)/7_4_fillers_left.txt w]
-puts -nonewline $out [join [eco_fillers_left $::env(RESULTS_DIR)/7_0_fillers.txt] "\n"]
-close $out
-write_db $::env(RESULTS_DIR)/5_2_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_1_grt.sdc
+write_spef $::env(RESULTS_DIR)/7_3_repair.spef
+read_spef $::env(RESULTS_DIR)/7_3_repair.spef
+puts "ECO repair cells: $cells_before before, [llength [$block getInsts]] after"
+puts "ECO repair slew violations: [sta::max_slew_violation_count]"
+puts "ECO repair capacitance violations: [sta::max_capacitance_violation_count]"
+puts "ECO repair worst setup slack: [sta::format_time [sta::worst_slack_cmd max] 1] ps"
+puts "ECO repair worst hold slack: [sta::format_time [sta::worst_slack_cmd min] 1] ps"
+write_db $::env(RESULTS_DIR)/7_3_repair.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/7_3_repair.sdc
