@@ -99,7 +99,8 @@ test-eco-patch: $(ECO_SYNTH_NETLIST) $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_f
 
 # The frozen table of the sign-off configuration lists exactly the cells that the ECO removed
 ECO_FROZEN_TABLE := signoff/$(DESIGN)_eco.frozen.toml
-ECO_FROZEN_LISTS := --swept $(PATCH_RESULTS)/7_1_removed.txt --hold $(PATCH_RESULTS)/7_4_hold_removed.txt
+ECO_FROZEN_LISTS := --swept $(PATCH_RESULTS)/7_1_removed.txt --hold $(PATCH_RESULTS)/7_4_hold_removed.txt \
+  --start $(PATCH_RESULTS)/7_0_start_cells.txt
 .PHONY: eco-frozen-table check-eco-frozen test-eco-frozen
 
 eco-frozen-table: $(PATCH_RESULTS)/5_2_route.odb

@@ -29,12 +29,20 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--swept", required=True, help="cells that the patch swept, one a line")
     parser.add_argument("--hold", required=True, help="hold buffers that the ECO removed, one a line")
+    parser.add_argument("--start", required=True, help="cells of the start, one a line")
     parser.add_argument("--out", required=True)
     parser.add_argument("--check", action="store_true", help="compare with --out instead of writing it")
     args = parser.parse_args()
 
+    start = set(read_names(args.start, "cells of the start"))
     swept = read_names(args.swept, "swept cells")
-    hold = read_names(args.hold, "removed hold buffers")
+    removed_hold = read_names(args.hold, "removed hold buffers")
+    # Hold buffers that the ECO's own repair added and the removal took out again were never
+    # cells of the start
+    hold = [name for name in removed_hold if name in start]
+    missing = [name for name in swept if name not in start]
+    if missing:
+        fail(f"{len(missing)} swept cells are not cells of the start, first {missing[:3]}")
     if not swept:
         fail(f"{args.swept} lists no cell, but the patch sweeps the old logic of every changed register")
     names = swept + hold
