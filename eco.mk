@@ -27,14 +27,15 @@ eco-rtl: $(ECO_RTL_FILES)
 eco-synth: $(ECO_SYNTH_NETLIST)
 
 # Edits that carry the changed registers' logic and clock gates into the routed netlist
-$(ECO_DIR)/edits.tcl: $(ECO_SYNTH_NETLIST) $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def scripts/eco_patch.py
+# Release 1.1's final step writes the database, netlist and constraints beside its DEF
+$(ECO_DIR)/edits.tcl: $(ECO_SYNTH_NETLIST) $(ECO_RESULTS)/6_final.def scripts/eco_patch.py
 	python3 scripts/eco_patch.py --new $(ECO_SYNTH_NETLIST) --layout $(ECO_RESULTS)/6_final.v \
 	  --def $(ECO_RESULTS)/6_final.def --liberty $(ECO_LIBERTY) --out $@ --summary $(ECO_DIR)/patch_summary.json
 
 eco-edits: $(ECO_DIR)/edits.tcl
 
 # Stages on the routed database, each saved, each started again when its inputs change
-$(PATCH_RESULTS)/7_1_patch.odb: $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(ECO_DIR)/edits.tcl \
+$(PATCH_RESULTS)/7_1_patch.odb: $(ECO_RESULTS)/6_final.def $(ECO_DIR)/edits.tcl \
     flow/eco/patch.tcl $(ECO_COMMON) $(ECO_SDC)
 	rm -rf $(FLOW_DIR)/{results,logs,reports,objects}/asap7/$(DESIGN)/patch
 	mkdir -p $(PATCH_RESULTS)
@@ -84,7 +85,7 @@ $(PATCH_RESULTS)/6_final.gds: $(PATCH_RESULTS)/6_final.def
 final: $(PATCH_RESULTS)/6_final.def $(PATCH_RESULTS)/6_final.gds
 
 # Show the patch failing on a new netlist whose register has another name than the layout's
-test-eco-patch: $(ECO_SYNTH_NETLIST) $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.def
+test-eco-patch: $(ECO_SYNTH_NETLIST) $(ECO_RESULTS)/6_final.def
 	@mkdir -p build/tests/eco
 	@sed 's/u_control\.r_register\[0\]\$$_/u_control.r_register_renamed[0]$$_/' $(ECO_SYNTH_NETLIST) > build/tests/eco/renamed.v
 	@python3 scripts/eco_patch.py --new build/tests/eco/renamed.v --layout $(ECO_RESULTS)/6_final.v \
