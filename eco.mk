@@ -36,18 +36,20 @@ eco-edits: $(ECO_DIR)/edits.tcl
 
 # Stages on the routed database, each saved, each started again when its inputs change
 $(PATCH_RESULTS)/7_1_patch.odb: $(ECO_RESULTS)/6_final.def $(ECO_DIR)/edits.tcl \
-    flow/eco/patch.tcl $(ECO_COMMON) $(ECO_SDC)
+    flow/eco/patch.tcl $(ECO_COMMON)
 	rm -rf $(FLOW_DIR)/{results,logs,reports,objects}/asap7/$(DESIGN)/patch
 	mkdir -p $(PATCH_RESULTS)
 	cp $(ECO_RESULTS)/6_final.odb $(PATCH_RESULTS)/7_0_start.odb
-	cat $(ECO_RESULTS)/6_final.sdc $(ECO_SDC) > $(PATCH_RESULTS)/7_0_start.sdc
+	cp $(ECO_RESULTS)/6_final.sdc $(PATCH_RESULTS)/7_0_start.sdc
 	@$(call ECO_STAGE,patch,7_1_patch)
 
 eco-patch: $(PATCH_RESULTS)/7_1_patch.odb
 
 # Clock pins over the clock slew limit
-$(PATCH_RESULTS)/7_2_clock.odb: $(PATCH_RESULTS)/7_1_patch.odb flow/eco/clock.tcl flow/eco/clock_slew.tcl
-	@$(call ECO_STAGE,clock,7_2_clock,ECO_STAGE_IN=7_1_patch)
+# The limit joins the constraints here: the patch's own buffering of its new nets runs
+# without it, and every later stage keeps it
+$(PATCH_RESULTS)/7_2_clock.odb: $(PATCH_RESULTS)/7_1_patch.odb flow/eco/clock.tcl flow/eco/clock_slew.tcl $(ECO_SDC)
+	@$(call ECO_STAGE,clock,7_2_clock,ECO_STAGE_IN=7_1_patch ECO_SDC=$(CURDIR)/$(ECO_SDC))
 
 # Repair of the new paths on extracted parasitics, with the cells of release 1.1 held
 $(PATCH_RESULTS)/7_3_repair.odb: $(PATCH_RESULTS)/7_2_clock.odb flow/eco/repair.tcl $(ECO_COMMON) $(ECO_REPAIR_TCL)

@@ -2,6 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_STAGE_IN).odb $::env(ECO_STAGE_IN).sdc
+read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 set cells_before [llength [[ord::get_db_block] getInsts]]
 
