@@ -22,6 +22,8 @@ CLASSES = [
     ("clock tree", "lite_clk delay buffers", "lite_clock_delay*", "name", re.compile(r"^lite_clock_delay\d+$")),
     ("clock tree", "clock gates", "ICG*", "master", re.compile(r"^ICG")),
     ("clock tree", "lite clock mux", "u_lite_clock_mux.*", "name", re.compile(r"^u_lite_clock_mux\.")),
+    ("clock tree", "ECO clock buffers", "eco_clkbuf_*", "name", re.compile(r"^eco_clkbuf_")),
+    ("clock tree", "ECO clock slew buffers", "clock_slew_buffer*", "name", re.compile(r"^clock_slew_buffer\d+$")),
     ("hold", "hold buffers", "hold*", "name", re.compile(r"^hold\d+$")),
     ("repair", "rebuffering", "rebuffer*", "name", re.compile(r"^rebuffer\d+$")),
     ("repair", "slew and load", "load_slew*", "name", re.compile(r"^load_slew\d+$")),
@@ -33,6 +35,7 @@ CLASSES = [
     ("scan", "scan_out buffers", "scan_out_reordered*, scan_out_buffer*", "name",
      re.compile(r"^scan_out_(reordered|buffer)\d+$")),
     ("synthesis", "anonymous logic", "_N_", "name", re.compile(r"^_\d+_$")),
+    ("synthesis", "ECO logic of the changed RTL", "eco_N, eco_tie_*", "name", re.compile(r"^eco_(\d+|tie_\w+)$")),
     ("synthesis", "registers", "*$_DFF*, *$_SDFF*", "name", re.compile(r"\$_S?DFF")),
     ("synthesis", "named cells of the RTL", "u_*.*, gen_*.*", "name", re.compile(r"^(u|gen)_[^.]*\.")),
 ]
