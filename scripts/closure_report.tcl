@@ -407,9 +407,15 @@ foreach inst $hold_buffers {
         continue
       }
       set pin_name [get_full_name [get_pins "[$load getName]/[[$iterm getMTerm] getName]"]]
-      foreach endpoint [get_fanout -from [get_pins $pin_name] -endpoints_only -flat] {
+      set reached [get_fanout -from [get_pins $pin_name] -endpoints_only -flat]
+      foreach endpoint $reached {
         set endpoint_name [get_full_name $endpoint]
         lappend endpoints [list $endpoint_name [expr {$endpoint_name ne $pin_name}]]
+      }
+      # A pin that the mode holds constant, such as a clock gate's test enable under
+      # scan_en at 0, times nothing beyond itself, so the pin ends the buffer's reach
+      if {[llength $reached] == 0 && [regexp {^(ICG|SDF|DFF)} [[$load getMaster] getName]]} {
+        lappend endpoints [list $pin_name 0]
       }
     }
   }
