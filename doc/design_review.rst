@@ -116,3 +116,85 @@ come from the final routed layout (commit a041dd3) and the whole sign-off run on
      - low
      - The flow constraints time ``scan_en`` from a 3 ns input delay with a multicycle setup of 10 and hold of 9 core periods, which leaves 6.4 ns against the shift mode's 7 ns.
      - the sign-off slack check in shift mode, whose worst setup slack on the routed layout is +531 ps
+
+Review of the ECO's RTL change
+------------------------------
+
+Release 1.2 changes the RTL once, by the ECO's patch (eco/rtl.patch), which puts 880
+registers of ``u_control`` behind 85 clock gates (see the specification, Clock gates). The
+change was read against the specification and the lite clock scheme by a reviewer who had
+no part in it. The reviewer proved the patched ``control_regs`` equal to that of release
+1.1, registers and outputs, for any waveforms of both clocks once each domain has been
+reset with ``scan_en`` at 0, and ran both copies in lockstep for 6.92 million ``clk``
+cycles at both clock ratios with no mismatch. Those scripts are not part of the project.
+The rows below are the review's findings, numbered on from the plan's review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 20
+     - The unit testbench of the control registers leaves the new ``scan_en`` port open. On the patched RTL every idle gate's enable is then unknown and its registers load on every lite edge: 394 errors, yet the simulator exits 0 and no make target ran the bench.
+     - high
+     - The test change eco/tests/control_regs_tb.patch ties ``scan_en`` low in a copy of the bench, which stays locked. ``make test-control-regs`` runs the copy on the ECO's RTL and fails unless the bench prints its PASS line with no error.
+     - ``make test-control-regs`` (160,903 checks, 0 errors), part of ``make signoff``
+   * - 21
+     - The top-level testbench offers write address and data together, so the held address and data never feed a write. The sign-off mutant check on the ECO's RTL leaves ``held_data[15]`` inverted as a survivor.
+     - medium
+     - The top-level testbench is locked. The unit testbench of row 20 holds a data beat alone and catches the mutant. The survivor is listed in the specification.
+     - ``make test-control-regs-mutant`` (the unit testbench fails on held data bit 15 inverted)
+   * - 22
+     - A fault in one of the 64 byte-gate decodes of R and U1 opens a gate of another word. The bench writes words in ascending order and overwrites the spurious load before reading it. The sign-off mutant check leaves ``write_word[2]`` stuck at 1 in the U1 enables as a survivor.
+     - medium
+     - The clock gate check compares every gate's clock pulses with a write model of the AXI4-Lite ports and fails on a gate opened by another word's write. The survivor is listed in the specification.
+     - ``make test-clock-gates`` (the review's mutant that opens U1 word 5 on writes to word 1 fails it)
+   * - 23
+     - The specification listed two mutant survivors; the mutant check on the ECO's RTL has three.
+     - low
+     - The specification lists the three, with rows 21 and 22 as their answers.
+     - the sign-off mutant check on the ECO's RTL
+   * - 24
+     - The enables of the R, U1 and ROW_BASE gates also depend on the core's pass state and on the core reset, so they are ``clk`` to ``lite_clk`` paths of one ``clk`` period, checked at the gate's clock pin, which is earlier than that of its registers.
+     - low
+     - The specification says so under Clock gates.
+     - the sign-off slack check, which times the gates' enable checks in both modes on the ECO's layout
+   * - 25
+     - The integration notes' ``lite_clk`` arrival window and the lite insertion delays came from release 1.1's layout.
+     - medium
+     - Measured again on the ECO's layout by ``make clock-report``: ``lite_clk`` may arrive 22.9 ps before to 22.4 ps after ``clk`` at the pins (−21.7 to +29.4 ps in release 1.1), and the integration notes give the new window and insertion delays.
+     - ``make clock-report`` in ``make signoff``
+   * - 26
+     - The held registers' data inputs now come straight from the ports, without the hold multiplexer. On the ECO's first timing trial ``held_word[3]`` missed hold by 107 ps under the flow's constraints.
+     - medium
+     - The ECO repairs hold on extracted wires after the patch, and its hold stage then removes the buffers that only the flow's ``clk`` launch on the AXI4-Lite inputs needs. The layout holds 3,784 hold buffers against release 1.1's 3,634, after 403 of the old cones' hold buffers were swept.
+     - the sign-off slack check (hold at FF in both modes), and the run record *Release 1.2, the ECO on release 1.1*
+   * - 27
+     - The specification said that a gate opens in every cycle in which release 1.1 changed its registers. It opens in every cycle in which release 1.1 loaded them, a reload of the same value included.
+     - low
+     - Reworded. The conclusion, the same register values cycle by cycle, stands.
+     - the review's lockstep run
+   * - 28
+     - The specification's counts of clock gates (79 gates in Modes and constraints, 71 in the placed cells) were those of release 1.1.
+     - low
+     - The counts name their release, and the ECO's netlist has 156 gates.
+     - the cell report of ``make signoff``
+   * - 29
+     - The clock gate check ran only the workload and register runs of the bench.
+     - low
+     - It also runs ``test=reset_lite``, ``test=reset_both`` and ``test=reset_done``.
+     - ``make test-clock-gates``
+   * - 30
+     - In four-state simulation a gate with an unknown enable loads, where release 1.1 held its value. This shows only where a domain is never reset and is no difference in silicon.
+     - remark
+     - None. Every bench run resets both domains.
+     - ``test=xcheck`` in four states (``make sim``)
+   * - 31
+     - The enables of 80 gates include the lite reset, which comes from a synchronizer kept off the scan chains, so some enable faults may need the tester to drive ``lite_rst_n``.
+     - remark
+     - None. The project has no stuck-at fault list for the gates' enables.
+     - not covered

@@ -8,9 +8,10 @@ north-east corner left empty for the chip's process monitor. Its ports, register
 stream formats and reset behaviour are given in the *Wolin-FAU interface*. This page
 gives what you need to place, clock, power and test the block.
 
-Figures that depend on the layout come from the layout of release 1.1, built from a
-clean checkout of commit 232a1cf, and the whole sign-off run on it (``make signoff``),
-which passed every check of the sign-off command and every project check. What remains open for an integrator is listed at the end
+Figures that depend on the layout come from the layout of release 1.2, the ECO on
+release 1.1's routed database, built from a clean checkout of its commit, and the whole
+sign-off run on it (``make signoff``), which passed every check of the sign-off command
+and every project check. What remains open for an integrator is listed at the end
 of this page.
 
 Views
@@ -78,7 +79,7 @@ internally, and you can hold ``lite_clk`` low.
 
 You need the insertion delay of each tree to balance the chip's clock to the block.
 ``make clock-report`` gives it from the block's clock ports to its registers, in ps, on
-extracted wires. The figures are those of the release 1.1 layout (commit 232a1cf).
+extracted wires. The figures are those of the release 1.2 layout, the ECO on release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -90,34 +91,37 @@ extracted wires. The figures are those of the release 1.1 layout (commit 232a1cf
      - max
    * - ``clk``
      - SS
-     - 263.4
-     - 291.0
-     - 317.2
+     - 259.4
+     - 285.8
+     - 316.5
    * - ``clk``
      - FF
-     - 148.6
-     - 168.2
-     - 189.4
+     - 146.4
+     - 163.1
+     - 184.8
    * - ``lite_clk``
      - SS
-     - 280.4
-     - 287.7
-     - 300.1
+     - 277.6
+     - 303.6
+     - 348.3
    * - ``lite_clk``
      - FF
-     - 164.9
-     - 172.1
-     - 179.8
+     - 168.6
+     - 184.5
+     - 214.4
 
-The SRAM clock pins arrive earlier on purpose, at 196.7 to 267.1 ps at SS and 119.3 to
-151.0 ps at FF. The lite registers' mean insertion delay is matched to the core
-registers' within 3.3 ps at SS and 3.9 ps at FF.
+The SRAM clock pins arrive earlier on purpose, at 198.9 to 263.8 ps at SS and 116.9 to
+149.2 ps at FF. The lite registers' mean insertion delay is 17.8 ps after the core
+registers' at SS and 21.4 ps after it at FF, since most of them now sit behind clock
+gates (3.3 ps before and 3.9 ps after in release 1.1). Every pin of the block's clock
+network has a slew of at most 94 ps at every corner (85.0 ps at SS at worst).
 
-Deliver ``lite_clk`` at the block's pin between 21.7 ps before and 29.4 ps after ``clk``,
+Deliver ``lite_clk`` at the block's pin between 22.9 ps before and 22.4 ps after ``clk``,
 at every corner. The window comes from the worst slack of the register paths between the
-two domains on the release 1.1 layout: the paths from ``clk`` to ``lite_clk`` have 29.4
-ps of hold slack at FF, and the paths back 21.7 ps, and both directions have more than
-250 ps of setup slack. At SS alone the window is −31.3 to +91.2 ps. The block keeps 20 ps more
+two domains on the release 1.2 layout: the paths from ``clk`` to ``lite_clk`` have 22.4
+ps of hold slack at FF, and the paths back 22.9 ps, and both directions have more than
+160 ps of setup slack. At SS alone the window is −34.0 to +75.5 ps. Release 1.1's window
+was −21.7 to +29.4 ps. The block keeps 20 ps more
 hold slack on these paths than its sign-off constraints ask, for this purpose.
 
 Resets
@@ -227,20 +231,20 @@ the final layout.
      - skew at SS (ps)
      - skew at FF (ps)
    * - ``clk``
-     - 53.8
-     - 40.8
+     - 57.1
+     - 38.4
    * - ``lite_clk``
-     - 19.7
-     - 14.9
+     - 70.7
+     - 45.8
    * - ``scan_clk`` (shift mode)
-     - 53.8
-     - 40.8
+     - 78.6
+     - 64.2
 
 Pins and outline
 ----------------
 
 The outline is 307.8 × 205.2 um, with the origin at its south-west corner. The layout
-of release 1.1 holds 72,705 standard cells (taps excluded) and the 13 macros. Pins are on
+of release 1.2 holds 71,861 standard cells (taps excluded) and the 13 macros. Pins are on
 M4 and M6 along the west and east edges and on M5 and M7 along the south edge. The
 north edge has no pins.
 
@@ -336,11 +340,11 @@ the sustained workload.
    * - figure
      - value
    * - standard-cell power
-     - 10.6 mW
+     - 10.0 mW
    * - SRAM power (estimate)
      - 24.4 mW
    * - total
-     - 35.0 mW
+     - 34.4 mW
    * - static drop at that power, VDD / VSS
      - 9.6 / 10.5 mV
    * - static drop at 1.25 times that power, VDD
@@ -407,5 +411,5 @@ Open items
 
    * - item
      - checked by
-   * - ``lite_clk`` within 21.7 ps before and 29.4 ps after ``clk`` at the block's pins
+   * - ``lite_clk`` within 22.9 ps before and 22.4 ps after ``clk`` at the block's pins
      - your chip-level clock timing (see Clocks)

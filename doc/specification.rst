@@ -35,7 +35,11 @@ commit 8560fd0, which puts the modular adders' pipeline stages behind clock gate
 Modular adder). The reason comes from a report, the power breakdown of release 1.0
 (run record *Power breakdown of release 1.0*), in which those registers, loaded every
 cycle with an unchanged value, drew a quarter of the standard-cell power. The bench and
-its cases are unchanged.
+its cases are unchanged. Release 1.2 changes the RTL once more, through the ECO's patch
+(eco/rtl.patch), which puts the control registers that load only on a write or take
+behind clock gates (see Clock gates) for a reason from the power breakdown of release
+1.1. The RTL in rtl/ stays that of release 1.1, from which release 1.1's layout is
+rebuilt, and the ECO synthesizes a patched copy.
 The outline is fixed at 307.80 × 205.20 um, a die area of 63,160 um², the 3:2 outline
 that 54% utilization gives from the routed cell area (see Floorplan, Outline). From
 here on, an RTL change needs a reason from a sign-off report, a review finding or a
@@ -537,65 +541,89 @@ Placed cells by origin
 
 The flow adds buffers and repair cells to the synthesized netlist. The split below is by
 instance name, which tells where each cell came from. It is printed by
-``python3 scripts/cell_split.py build/flow/results/asap7/wolin_fau/eco/6_final.def``,
-which stops on any instance that fits none of the classes. The figures are those of the
-release 1.1 layout, with release 1.0's (commit a041dd3) beside them, and ``make
-cell-report`` gives the same totals.
+``python3 scripts/cell_split.py DEF`` for a layout's final DEF, which stops on any
+instance that fits none of the classes. The figures are those of the release 1.2 layout
+(the ECO's, ``build/flow/results/asap7/wolin_fau/patch/6_final.def``), with release 1.1's
+and release 1.0's (commit a041dd3) beside them, and ``make cell-report`` gives the same
+totals.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 46 15 15
+   :widths: 22 42 12 12 12
 
    * - origin
-     - instance or cell names (release 1.1)
+     - instance or cell names (release 1.2)
+     - release 1.2
      - release 1.1
      - release 1.0
    * - logic from synthesis
-     - anonymous cells (``_N_``), registers and named cells of the RTL
+     - anonymous cells (``_N_``), the ECO's copied logic (``eco_N``, 870), registers and
+       named cells of the RTL
+     - 57,600
      - 58,774
      - 59,005
    * - flip-flops among that logic
      - 17,941 swapped to scan flip-flops, 4 in the reset synchronizers
      - 17,945
      - 17,945
+     - 17,945
    * - clock tree
-     - ``clkbuf_*`` (973), SRAM clock buffers ``*_clock_buffer`` (13),
-       ``lite_clock_delay*`` (6), clock gates (71), lite clock mux (2)
+     - ``clkbuf_*`` (957), SRAM clock buffers ``*_clock_buffer`` (13),
+       ``lite_clock_delay*`` (6), clock gates (156), lite clock mux (2), the ECO's gate
+       feeders, trunks and leaves ``eco_clkbuf_*`` (26) and clock slew buffers
+       ``clock_slew_buffer*`` (39)
+     - 1,199
      - 1,065
      - 1,291
    * - hold buffers
      - ``hold*``
+     - 3,784
      - 3,634
      - 2,520
    * - repair
-     - ``rebuffer*`` (6,577), ``load_slew*`` (578), ``remap*`` (1,118), ``wire*`` (14),
+     - ``rebuffer*`` (6,570), ``load_slew*`` (665), ``remap*`` (1,083), ``wire*`` (14),
        ``split*`` (0)
+     - 8,332
      - 8,287
      - 8,982
    * - port buffers
      - ``input*``, ``output*``
+     - 926
      - 926
      - 917
    * - scan
      - ``scan_out_reordered*``
      - 16
      - 16
+     - 16
    * - tie cells
      - ``TIELO*``
+     - 4
      - 3
      - 3
    * - placed standard cells
      -
+     - 71,861
      - 72,705
      - 72,734
    * - fill, tap and decap
-     - ``FILLER*`` (828,622), ``TAPCELL*`` (7,313), ``DECAP*`` (4,952)
+     - ``FILLER*`` (832,463), ``TAPCELL*`` (7,313), ``DECAP*`` (4,962)
+     - 844,738
      - 840,887
      - 842,352
    * - SRAM macros
      - ``fakeram7_64x256`` (11), ``fakeram_256x64`` (2)
      - 13
      - 13
+     - 13
+
+The ECO of release 1.2 swept 2,744 cells of release 1.1 that drove nothing once the
+changed registers took their new logic (the old data cones with their 403 hold buffers
+and 16 leaf clock buffers), and added the 85 clock gates, 870 copied logic cells, 65
+clock buffers, and the buffers of its repair. Its hold buffers rose by 150 because the
+held and gated registers now take their data straight from the AXI4-Lite ports, without
+the hold multiplexer that used to stand in those paths, and their hold at FF needs the
+delay that the multiplexer gave.
 
 The release 1.1 layout keeps 58,847 of the 60,056 synthesized cells, counting the
 clock gates and the clock mux, and the flow adds 13,858 cells, 23% of the synthesized
@@ -713,7 +741,85 @@ domain on ``clk``, so every flip-flop shifts on one clock.
 The clock mux is built from an INVx1 and an AO22x2 kit cell, because the kit has no
 MUX2 cell. Each reset synchronizer is a DFFHQNx1, whose D input takes the pin and whose
 QN gives the active-high reset, followed by a DFFHQx4 with nothing between them. Every
-clock gate is an ICGx1_ASAP7_75t_L.
+clock gate of the RTL is the wrapper ``clock_gate``, an ICGx1_ASAP7_75t_L with
+``scan_en`` on its test enable, so that scan shift opens every gate. The ECO of
+release 1.2 sizes its new gates up in the layout (see Clock gates).
+
+Clock gates
+^^^^^^^^^^^
+
+A gated register group is clocked only in the cycles in which it loads, and its data
+input takes the new value without a hold multiplexer. Release 1.1 gates the modular
+adders' sum and result stages (see Modular adder). Release 1.2 adds 85 gates on the
+``lite_clk`` registers of ``u_control`` that load only on a write or a take, through
+the RTL change of the ECO (eco/rtl.patch). The reason is the power breakdown of
+release 1.1 (run record *Power breakdown of release 1.1*, Registers by clock
+activity): these 880 registers were clocked on every ``lite_clk`` edge with a data
+toggle rate of 0.000 a cycle, and drew about 0.55 mW of clock power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - gates
+     - enable of each gate
+   * - R, 256 bits
+     - 32, one for each byte of each word
+     - a write of that byte (the word's address, its strobe, the write accepted) or the lite reset
+   * - U1, 256 bits
+     - 32, one for each byte of each word
+     - as for R
+   * - ROW_BASE, 32 bits
+     - 4, one for each byte
+     - as for R
+   * - U_PRIME, 256 bits
+     - 8
+     - the fold pass's done flag landing in IRQ_STATUS, or the lite reset
+   * - held write data and strobes, 36 bits
+     - 4
+     - a take of the write data channel
+   * - held write address, 10 bits
+     - 1
+     - a take of the write address channel
+   * - read data and response code, 34 bits
+     - 4
+     - a take of the read address channel, or the lite reset
+
+A register with a reset value loads zero (or OKAY) through its gate in each cycle of
+the lite reset, as before. A refused write (a pass running) opens no gate, so the
+register keeps its value exactly as the write response says. Each gate opens in every
+cycle in which the RTL of release 1.1 loaded its registers, a reload of the same value
+included, and in no other, so the registers' values are those of release 1.1 cycle by
+cycle.
+
+The gates sit on the lite clock after the lite clock mux, so in test mode they are
+clocked by ``clk`` like the rest of the domain, and ``scan_en`` opens them for scan
+shift. Their enables come from the AXI4-Lite ports, the lite reset, the core's pass
+state and core reset (which refuse a write of R, U1 or ROW_BASE while a pass runs) and,
+for U_PRIME, the done-event handshake. The paths from the core are ``clk`` to
+``lite_clk`` paths of one ``clk`` period, timed like every other path between the two
+clocks, and a gate checks its enable at its own clock pin, which is earlier than that of
+its registers.
+
+In the layout the gates are sized by the registers that they drive, because an
+ICGx1 gives 268 ps of slew into 23 fF at SS. A gate of up to 12 registers is an
+ICGx5_ASAP7_75t_L, which drives them directly and takes its clock from a new feeder
+buffer that stands for the tree's buffer above their former leaf. A U_PRIME gate drives
+32 registers and is an ICGx2_ASAP7_75t_L, which stands for that tree buffer and drives a
+BUFx12f leaf of its own. The feeders and the U_PRIME gates hang, six at most, on four new
+trunk buffers beside the lite tree's one buffer of that level, so that its net keeps its
+load. Either way a gated register keeps the number of cells between it and the tree
+above. The gate is still slower than the leaf buffer that it stands for, and the gated
+registers arrive about 20 ps later than release 1.1's lite registers did (see Lite clock
+match). The eight U_PRIME gates share one enable, as do the four
+gates of the held write data and the four of the read data, so the ECO deals the
+registers of such a group out among its gates by place rather than by word, and each
+gate drives a cluster of neighbours. The equivalence check proves each register's
+enable, whichever gate carries it.
+
+On the release 1.2 layout the standard cells draw 10.01 mW at TT over the workload,
+against 10.57 mW in release 1.1, with the ECO's 130 threshold-voltage swaps for setup
+included (run record *Release 1.2, the ECO on release 1.1*).
 
 Start and done transfers
 ^^^^^^^^^^^^^^^^^^^^^^^^
@@ -875,8 +981,8 @@ Sign-off uses ``func`` and ``shift``. Placement, clock tree and repair use the f
 constraints.
 
 An ASAP7 clock gate whose test enable is held at 1 passes no clock edge in the timer.
-With ``scan_en`` held at 1, 8,183 endpoints under the 79 clock gates of the
-synthesized netlist lose their clock. The shift mode therefore sets only ``test_mode``
+With ``scan_en`` held at 1, 8,183 endpoints under the 79 clock gates of release 1.0's
+synthesized netlist lose their clock (the ECO's netlist of release 1.2 has 156 gates). The shift mode therefore sets only ``test_mode``
 and leaves ``scan_en`` free, which times shift and capture at the shift clock.
 At-speed capture is not timed. On the synthesized netlist, none of the three sets of
 constraints leaves a register without a clock, and the sign-off constrained check
@@ -1154,12 +1260,20 @@ On the release 1.1 layout (commit 232a1cf) it reads as follows, in ps.
 
 The SRAM clock pins arrive ahead of the registers that drive them, as the hold scheme
 above requires: 17 to 88 ps before each macro's earliest driver at SS and 16 to 46 ps
-at FF (``make closure``). The worst slew in the clock network is 158.9 ps at SS, at the input of
-the SRAM clock buffer of ``u_z1_bank0``, which hangs on a tree net through a long wire
-(87.8 ps at ``u_z1_bank2`` in release 1.0). Neither mode's
-constraints set a clock slew limit (``set_max_transition -clock_path``), so the clock
-report holds these slews to no limit, and the sign-off clocks check holds the register
-clock pins to 60 ps at TT. Until commit 4923b47 the clock report extracted the wires but
+at FF (``make closure``). In release 1.1 the worst slew in the clock network was 158.9 ps
+at SS, at the input of the SRAM clock buffer of ``u_z1_bank0``, which hangs on a tree net
+through a long wire, and 62 clock pins were over 94 ps at SS.
+
+Every pin of the clock network (ports, tree buffers, SRAM clock buffers, clock gates,
+the lite clock mux and its delay chain, register and SRAM clock pins) must have a slew
+of at most 94 ps, a tenth of the core clock period, at every corner in both modes. The
+ECO's constraints state it as ``set_max_transition 94 -clock_path`` for both modes
+(eco/constraints), and the ECO's clock stage meets it. ``make clock-report`` reads every
+such pin at SS, TT and FF in each mode and fails where one is over. The sign-off
+command's electrical check does not hold propagated clock pins to a clock-path limit,
+because its timer applies that limit to ideal clock pins only, so the clock report is
+the check of this limit. The sign-off clocks check still holds the register clock pins
+to 60 ps at TT. Until commit 4923b47 the clock report extracted the wires but
 never read them back into the timer, so its earlier figures had no wire delay in them
 (a mean of 176.8 ps at SS where the extracted layout of 06d894e gives 283.6 ps).
 
@@ -1185,6 +1299,14 @@ arrival is 3.3 ps before the core registers' at SS and 3.9 ps after it at FF (5.
 4.2 ps in release 1.0). The two trees scale differently between the corners, by about
 7 ps, so one chain cannot match both.
 
+The ECO of release 1.2 leaves the chain as it is. 880 of the 903 lite registers now sit
+behind its clock gates, whose CLK to GCLK arc is slower than the leaf buffer that each
+stands for, and the clock stage's buffers move the core mean about 5 ps earlier. On the
+release 1.2 layout the lite registers' mean arrival is 17.8 ps after the core
+registers' at SS and 21.4 ps after it at FF, and the lite skew is 70.7 ps at SS. A trim of
+the chain was not tried; the window below is measured on this layout and the paths
+between the domains meet their margins.
+
 The paths between ``clk`` and the AXI4-Lite domain keep 20 ps more hold slack in the
 flow than the sign-off modes ask (``constraints/flow.sdc``), so that the chip may deliver
 the two clocks apart. From the worst slack of the register paths between the domains,
@@ -1197,15 +1319,19 @@ the two clocks apart. From the worst slack of the register paths between the dom
      - clk to lite_clk, setup / hold (ps)
      - lite_clk to clk, setup / hold (ps)
      - lite_clk after clk at the pins (ps)
-   * - SS
-     - 259.8 / 91.2
-     - 443.4 / 31.3
-     - −31.3 to +91.2
-   * - FF
-     - 550.5 / 29.4
-     - 659.0 / 21.7
-     - −21.7 to +29.4
-   * - both
+   * - SS, release 1.2
+     - 161.5 / 75.5
+     - 484.1 / 34.0
+     - −34.0 to +75.5
+   * - FF, release 1.2
+     - 520.5 / 22.4
+     - 669.9 / 22.9
+     - −22.9 to +22.4
+   * - both, release 1.2
+     -
+     -
+     - −22.9 to +22.4
+   * - both, release 1.1
      -
      -
      - −21.7 to +29.4
@@ -1228,6 +1354,16 @@ ECO, and later repair took a few out. By first endpoint class, 1,114 serve input
 (1,034) and 14 SRAM inputs (13). The run record *Power and area recovery for release
 1.1* gives the causes of the rise.
 
+Of the 1,114 input-port hold buffers of release 1.1, 119 lie behind the AXI4-Lite
+inputs and 994 behind the stream inputs (394 in release 1.0), counted by the start of the
+worst hold path through each buffer at FF in func mode. The AXI4-Lite share comes partly
+from the flow's constraints, which also launch the AXI4-Lite inputs from ``clk`` so that
+the repairs see the scan-shift hold path, and that launch also reaches the lite
+registers under ``lite_clk`` with the flow's 28 ps of hold uncertainty, a path that
+neither sign-off mode has. On release 1.1's layout, 87 of the 119 pass both modes'
+hold at FF without their buffer, 45 of them under the flow's constraints too. The ECO
+of release 1.2 removes those that its layout lets go (see ECO of release 1.2).
+
 Routing and the post-route ECO
 ------------------------------
 
@@ -1246,6 +1382,55 @@ the ends that miss the margin. Fill cells, metal fill, the final report and the 
 the ECO. The platform's technology LEF has no antenna rules, so the router's antenna
 check reports no violation and sign-off has no antenna check to run.
 
+ECO of release 1.2
+------------------
+
+Release 1.2 changes release 1.1's block as a production owner changes a released one: by
+an ECO on its routed database, not by a new flow run. Release 1.1's RTL, constraints and
+flow scripts stay as they are, so ``make`` rebuilds its final database byte for byte, and
+the ECO runs on a copy of it as the flow variant ``patch`` (``make final``). The RTL
+change (see Clock gates) and the test changes are patches in eco/, which make applies to
+copies. The ECO has its own sign-off configuration with the block's limits and a frozen
+table that keeps ports, pins, pin order, outline and the placement of every cell of
+release 1.1 except those that the ECO removes, each listed with the reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - what it does
+   * - 7_1 patch
+     - synthesizes the changed RTL, copies the changed registers' new data cones and the
+       85 clock gates into the routed netlist, taking over an existing net only where
+       its function is proved equal over all its leaves, sweeps the cells that drive
+       nothing afterwards, buffers the new nets, places the new cells in free sites with
+       every standing cell locked, and routes the changed nets incrementally
+   * - 7_2 clock
+     - puts a BUFx12f between each clock driver and its loads over the clock-path slew
+       limit, halfway in free sites, and routes again, until every clock pin is 10%
+       under the limit by the router's extraction
+   * - 7_3 repair
+     - repairs limits, hold and setup of the new paths on extracted parasitics, with the
+       cells of release 1.1 locked and held at their size
+   * - 7_4 hold
+     - removes the hold buffers behind the AXI4-Lite inputs that neither sign-off mode
+       needs (see Hold repair), judged at FF in both modes with the 5 ps margin and 6 ps
+       more for the difference between the router's extraction and sign-off's
+   * - 7_5 setup
+     - swaps LVT cells on the paths below the setup target to their SLVT twins, which
+       have the same outline and pins and so need no new routing, one at a time, each
+       kept only if it gains setup and leaves 10 ps of hold, and checks the swaps in
+       scan shift
+   * - 7_6 close
+     - puts back the fill cells of release 1.1 where they still fit, ahead of the flow's
+       fill, final report and GDS
+
+The ECO's hold stage must come after the last hold repair against the flow's
+constraints, which still carry the ``clk`` launch on the AXI4-Lite inputs and would put
+the removed buffers back. The figures of the ECO, the cells that it added, removed and
+swapped and the nets that it routed again are in the run record *Release 1.2, the ECO
+on release 1.1*.
+
 Power grid and bumps
 --------------------
 
@@ -1260,9 +1445,10 @@ is linear in the current, so at the workload's own power the drop must stay with
 0.70 V, so the limit that it holds is 15.2 / 700 = 2.17% on each of VDD and VSS. The
 block is one level fed at its bumps, so the whole figure is its own.
 
-On the release 1.1 layout the drop at 1.25 times the workload's power is 12.0 mV on
+On the release 1.2 layout the drop at 1.25 times the workload's power is 12.0 mV on
 VDD, worst at (68.96, 123.39) um between the entry buffers and the lanes, and 13.1 mV on
-VSS, worst at the supply node of ``u_z2_bank0`` (12.2 and 13.3 mV in release 1.0). The
+VSS, worst at the supply node of ``u_z2_bank0``, as in release 1.1 (12.2 and 13.3 mV in
+release 1.0). The
 SRAM estimate of 24.4 mW is 70% of the block's power, so the cells' 6 mW saving moved
 the drop little. Both figures rest on the assumed SRAM power and are estimates. ``make drop-maps`` draws each rail from the
 sign-off command's static solution, scaled as the drop report scales it.
@@ -1477,8 +1663,11 @@ added for the survivors, and the check catches 29 of 30 and 19 of 20, also in th
 sign-off runs on commits a041dd3 and 232a1cf, where the modular adders' new clock gates
 added no survivor. The E-bank hazard
 stage of the fold unit, once taken for unreachable with two lanes, is reached through an
-early ``tlast`` on T. Two survivors remain. The mutant check passes with them, so they
-are listed here rather than as open items.
+early ``tlast`` on T. Two survivors remain in release 1.1. The mutant check passes with
+them, so they are listed here rather than as open items. On the ECO's RTL of release 1.2
+the check draws anew in ``control_regs``, catches 28 of 30 and 19 of 20, and leaves three
+survivors, the second two in the new logic. The testbench is locked, so each of these
+has an answer in a check of the project's own.
 
 .. list-table::
    :header-rows: 1
@@ -1495,6 +1684,14 @@ are listed here rather than as open items.
        edge whenever the core is out of reset, so a pass starts as before; only an
        ``rst_n`` pulse of a single ``clk`` cycle, below the 4-cycle minimum, would show a
        different outcome
+   * - ``held_data[15]`` inverted (release 1.2)
+     - the testbench offers write address and data together, so the held data never
+       feeds a write; the unit testbench of the control registers holds a data beat
+       alone and fails on it (``make test-control-regs-mutant``)
+   * - ``write_word[2]`` stuck at 1 in the U1 byte-gate decodes (release 1.2)
+     - a write then also opens a gate of another word, whose spurious load the testbench
+       overwrites before it reads it back; the clock gate check fails on a gate that a
+       write of another word opens (``make test-clock-gates``)
 
 The project's own checks cover what the sign-off command does not measure.
 
@@ -1528,8 +1725,21 @@ The project's own checks cover what the sign-off command does not measure.
      - the static drop at 1.25 times the workload's power and its worst location on each rail, from the sign-off ir check
    * - ``make ci``
      - the function checks beside synthesis and the flow through placement, then equivalence of the placed netlist, ``make early`` on the placed DEF and the floorplan and scan check with its test, in about 12 minutes
+   * - ``make test-clock-gates``, ``make test-clock-gates-mutants``
+     - that every clock gate of the modular adders and of ``u_control`` pulses only in a
+       cycle whose load condition the ports ask for, over five bench runs on the ECO's
+       RTL, and that the check fails with each gate kind's enable held at 1
+   * - ``make test-control-regs``, ``make test-control-regs-mutant``
+     - the unit testbench of the control registers on the ECO's RTL, and that it fails on
+       held write data with one bit inverted
+   * - ``make test-eco-patch``
+     - that the functional patch fails on a new netlist whose register the layout does
+       not have
+   * - ``make check-eco-frozen``, ``make test-eco-frozen``
+     - that the frozen table of the ECO's sign-off configuration lists exactly the cells
+       that the ECO removed, and that the comparison fails on a table short of one
    * - ``make signoff``
-     - the flow to the GDS, the whole sign-off command in both modes, and the project's own checks on the final layout with their tests, four at a time
+     - release 1.1's flow to the GDS, the ECO on its routed database, the whole sign-off command on the ECO's layout in both modes, and the project's own checks on that layout with their tests, four at a time
 
 ``make signoff-route`` runs only the slack, electrical and clocks checks of the sign-off
 command on the routed layout.
@@ -1537,10 +1747,11 @@ command on the routed layout.
 Where the figures come from
 ---------------------------
 
-Layout figures are from the release 1.1 layout, built from a clean checkout of commit
-232a1cf, and the whole sign-off run on it (``make signoff``, run record *Release 1.1*).
-That run passed every check of the sign-off command and every project check. Release
-1.0's figures are in the run record *Release 1.0*.
+Layout figures are from the release 1.2 layout, the ECO on release 1.1's routed
+database, built from a clean checkout of commit 793d6ca, and the whole sign-off run on
+it (``make signoff``, run record *Release 1.2, the ECO on release 1.1*). That run passed
+every check of the sign-off command and every project check. Release 1.1's and release
+1.0's figures are in the run records *Release 1.1* and *Release 1.0*.
 
 .. list-table::
    :header-rows: 1
@@ -1550,7 +1761,7 @@ That run passed every check of the sign-off command and every project check. Rel
      - status
      - measured by
    * - placed cells, taps excluded
-     - 72,705
+     - 71,861
      - on the corrected plan of about 73,000 (see Sizing)
      - ``make cell-report``
    * - outline
@@ -1558,7 +1769,7 @@ That run passed every check of the sign-off command and every project check. Rel
      - frozen
      - ``make floorplan``
    * - utilization over the core less the keep-out
-     - 53.7%
+     - 53.6%
      - meets 54% ± 2
      - ``make check-floorplan``
    * - product cycles
@@ -1570,15 +1781,15 @@ That run passed every check of the sign-off command and every project check. Rel
      - meets the limit of 128
      - ``montgomery_lane_tb``
    * - worst setup slack, func at SS, extracted
-     - +11.2 ps
+     - +31.0 ps (the ECO's aim of at least +30 ps)
      - met
      - sign-off slack check
    * - worst hold slack, func at FF
-     - +3.8 ps
+     - +3.3 ps
      - met
      - sign-off slack check
    * - worst slack, shift: setup at SS, hold at FF
-     - +455.4 ps, +3.8 ps
+     - +461.0 ps, +3.3 ps
      - met
      - sign-off slack check
    * - slew, capacitance, port buffers
@@ -1586,16 +1797,20 @@ That run passed every check of the sign-off command and every project check. Rel
      - met
      - sign-off electrical check
    * - insertion delay, skew, clock slew
-     - see Clock tree; port skew 27.1 ps, clock-pin slew 38.9 ps at TT
+     - see Clock tree; port skew 51.9 ps, clock-pin slew 54.7 ps at TT
      - met
      - ``make clock-report``, sign-off clocks check
+   * - clock-path slew at every clock network pin
+     - 85.0 ps at SS at worst, no pin over 94 ps at any corner in either mode
+     - meets at most 94 ps
+     - ``make clock-report``
    * - hold buffers
-     - 3,634 in the final layout (3,153 after the tree, 452 after global routing, 16 in
-       the ECO, 25 in placement)
+     - 3,784 in the final layout (release 1.1: 3,634, of which the ECO swept 403 with the
+       old data cones and removed 4; its repair added the rest)
      - measured
      - ``scripts/cell_split.py``, the flow's logs
    * - standard-cell power at TT over the workload's busy window
-     - 10.6 mW (16.6 mW in release 1.0)
+     - 10.0 mW (10.6 mW in release 1.1, 16.6 mW in release 1.0)
      - estimate
      - sign-off power check
    * - SRAM power
@@ -1611,7 +1826,7 @@ That run passed every check of the sign-off command and every project check. Rel
      - meets 19 mV, an estimate
      - ``make ir-report``
    * - SLVT share
-     - 5.4%
+     - 5.9%
      - meets at most 25%
      - ``make cell-report``
    * - scan chains

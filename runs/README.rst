@@ -143,6 +143,28 @@ over the whole core, marked "whole core".
      - not recorded
      - 0 (router); sign-off drc passes
      - 53.7%
+   * - `release 1.2 <release_1_2.rst>`__, ECO development runs without and with the clock stage
+     - ECO of ce9e2c0 to 174d119 on release 1.1's database
+     - GDS after the ECO; sign-off frozen, equivalence, slack, electrical, power and ir (and clocks on the second)
+     - 2
+     - 71,861 (second)
+     - +1.9 (first, before the swaps), +31.0 (second; sign-off, func SS)
+     - 0
+     - +3.6, +3.3 (FF)
+     - not recorded
+     - 0 (router)
+     - not measured
+   * - `release 1.2 <release_1_2.rst>`__, whole sign-off, views and signoff --release from a clean checkout
+     - 793d6ca (ECO of eco/rtl.patch on release 1.1's database)
+     - GDS, whole sign-off run, every project check, make views, signoff --release
+     - 2
+     - 71,861
+     - +31.0 (sign-off, func SS, extracted)
+     - 0
+     - +3.3 (func and shift, FF)
+     - not recorded
+     - 0 (router); sign-off drc passes
+     - 53.6%
 
 The throughput figure comes from the bench, not from a layout: 30.39 cycles a product at
 three lanes and 45.01 at two (RTL of 0fb32c1), 45.05 at two after the timing fixes (RTL of
