@@ -10,8 +10,10 @@ variant ``patch`` (*Wolin-FAU specification*, ECO of release 1.2). The commits a
 From a clean clone of 793d6ca, with an empty build folder and an empty HOME, at 8
 threads, ``make signoff SIGNOFF_OPTIONS=--record`` rebuilt release 1.1's layout from
 synthesis, ran the ECO and the finish, signed off the ECO's layout under
-``signoff/wolin_fau_eco.toml`` and ran every project check. That run was still going when this record was written; the first
-clean run below is complete.
+``signoff/wolin_fau_eco.toml`` and ran every project check. It took 2 hours 1 minute, with the release
+run and CI sharing the machine, and ended with exit status 0. The flow rebuilt release
+1.1's final DEF byte for byte, and the ECO's final DEF and ``runs/signoff.csv`` are byte
+for byte those of the first clean run below.
 
 The first clean run, on commit 702787b, which differs from 793d6ca only in the closure
 report and the cell split's classes, ended with the same layout and the same sign-off
@@ -21,12 +23,14 @@ beside it), but the closure report failed: a hold buffer that the ECO's repair p
 in func mode, and the report found no timed endpoint beyond them. Commit 793d6ca counts
 such a pin as the buffer's endpoint. ``signoff run --release`` with its own ``--out`` ran
 in the 702787b checkout, whose sign-off inputs (configuration, RTL patch, constraints and
-layout) are those of 793d6ca. It was still going when this record was written. ``make views``, ``make test-views``, ``make
+layout) are those of 793d6ca. It took 1 hour 50 minutes at 4 jobs, beside both
+``make signoff`` runs, and ended in SIGNOFF PASS with 30 checks passed, ``record`` among
+them: its figures equal those that ``make signoff`` had written to ``runs/signoff.csv``. ``make views``, ``make test-views``, ``make
 power-breakdown`` and the pictures were made in that checkout too. ``make views`` took 6.4 minutes and every view loaded
 (abstract, constraints, netlist, physical, GDS); ``make test-views`` failed on each of its
 three broken views as it must, in 11 seconds. CI passed
 in clean clones with an empty HOME on 702787b (8 of 8 steps in 10.4 minutes), on e55aa42
-(10.1 minutes) , and on 793d6ca it was not yet run.
+(10.1 minutes) , and on ccf17c0, which holds 793d6ca and the first records (12.1 minutes).
 
 The ECO's stages repeat exactly at a fixed thread count: a development run of the same
 stages on the same inputs gave the same figures at every stage and the same lists of
@@ -38,24 +42,27 @@ Verdicts
 
 ::
 
-    make signoff on 702787b:
     SIGNOFF PASS wolin_fau_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS wolin_fau_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults   (signoff run --release)
     check_floorplan: all passed
     cell report: SLVT share 5.87% is within the limit of 25%
     cell report: PASS, 71861 placed standard cells
-    scan shift: PASS, 16 chains in 419 s
+    scan shift: PASS, 16 chains in 542 s
     ir report: PASS
     Clock report: mode func passed
     Clock report: mode shift passed
-    closure_report: FAIL hold buffer hold21141 reaches no endpoint   (mended in 793d6ca)
+    Closure report: build/closure/summary.rpt
     clock gate mutants: 9 of 9 caught in every run, and the ECO RTL passes
     test-control-regs: the unit testbench passes on the ECO RTL
     eco frozen: PASS, signoff/wolin_fau_eco.frozen.toml lists the 2748 cells that the ECO removed
     load check: PASS, abstract sdc netlist physical gds
 
-The closure report of 793d6ca, run by hand on the 702787b build, passed in func mode at
-SS with the hold buffers by first class: input ports 1,093, functional 1,694, scan 983,
-SRAM 14.
+The first line is from ``make signoff`` on 793d6ca, the second from ``signoff run
+--release``. Every run that shows a project check failing on a bad input failed as it
+must (cell report, scan shift, clock report, drop report, closure report, clock gate
+check, unit bench, functional patch, frozen-table comparison, views), and the
+simulator's 13 runs passed. The closure report sorts the hold buffers by first class (func, SS):
+input ports 1,093, functional 1,694, scan 983, SRAM 14.
 
 The ECO
 -------
@@ -348,7 +355,7 @@ From ``python3 scripts/cell_split.py`` on each release's final DEF.
      - 72,705
      - 71,861
 
-The closure report (``make closure``) sorts the hold buffers by the first class of
+The closure report (``make closure``, func mode at SS) sorts the hold buffers by the first class of
 endpoint that each reaches: input ports 1,093 (1,114 in release 1.1), functional
 registers 1,694 (1,624), scan hops 983 (882) and SRAM inputs 14 (14). The ECO's hold
 stage found 142 hold buffers behind the AXI4-Lite inputs and removed 57: 4 of release
