@@ -327,3 +327,4 @@ include eco/tests/clock_gates.mk
 # The clock gate check runs on the ECO's RTL
 test-clock-gates $(CLOCK_GATE_MUTANT_TARGETS): $(ECO_RTL_FILES)
 include eco/tests/control_regs.mk
+include eco/tests/control_regs_formal.mk

@@ -123,10 +123,15 @@ Review of the ECO's RTL change
 Release 1.2 changes the RTL once, by the ECO's patch (eco/rtl.patch), which puts 880
 registers of ``u_control`` behind 85 clock gates (see the specification, Clock gates). The
 change was read against the specification and the lite clock scheme by a reviewer who had
-no part in it. The reviewer proved the patched ``control_regs`` equal to that of release
-1.1, registers and outputs, for any waveforms of both clocks once each domain has been
-reset with ``scan_en`` at 0, and ran both copies in lockstep for 6.92 million ``clk``
-cycles at both clock ratios with no mismatch. Those scripts are not part of the project.
+no part in it. The review's proof and lockstep run are project targets.
+``make check-control-regs-proof`` proves the patched ``control_regs`` equal to release 1.1's,
+every register and every output, from a common start state with ``scan_en`` held at 0, and so
+for any waveforms of both clocks. The equivalence checker takes each clock gate as the enable
+of its registers and does not look for glitches. ``make check-control-regs-lockstep`` drives
+both copies with the same random AXI4-Lite traffic, core inputs and resets for 5 million
+``clk`` cycles each at the 2:1 ratio, at the 1:1 ratio of test mode and with free clocks, and
+compares every output and register in every cycle. Both fail on a narrowed clock gate enable
+(``make test-control-regs-proof-mutant``, ``make test-control-regs-lockstep-mutant``).
 The rows below are the review's findings, numbered on from the plan's review.
 
 .. list-table::
@@ -177,7 +182,7 @@ The rows below are the review's findings, numbered on from the plan's review.
      - The specification said that a gate opens in every cycle in which release 1.1 changed its registers. It opens in every cycle in which release 1.1 loaded them, a reload of the same value included.
      - low
      - Reworded. The conclusion, the same register values cycle by cycle, stands.
-     - the review's lockstep run
+     - ``make check-control-regs-proof`` (every register and output proved equal to release 1.1's) and ``make check-control-regs-lockstep`` (5 million ``clk`` cycles each at 2:1, at 1:1 and with free clocks, no mismatch)
    * - 28
      - The specification's counts of clock gates (79 gates in Modes and constraints, 71 in the placed cells) were those of release 1.1.
      - low
