@@ -42,11 +42,14 @@ TREE_HOOKS := flow/cts_prepare.tcl flow/cts_finish.tcl flow/clock_match.tcl flow
 ROUTE_HOOKS := flow/global_route_repair.tcl flow/port_buffers.tcl
 FINISH_HOOKS := flow/final_prepare.tcl
 ECO_SCRIPTS := flow/route_eco.tcl flow/clock_match.tcl flow/port_buffers.tcl $(ROUTED_REPAIR_TCL)
-FLOW_INPUTS := $(SYNTH_NETLIST) $(FLOW_SDC) flow/config.mk \
-  $(filter-out $(TREE_HOOKS) $(ROUTE_HOOKS) $(FINISH_HOOKS),$(wildcard flow/*.tcl))
+# The flow's configuration, last the file that the flow reads, which may include the others
+FLOW_CONFIG_FILES := flow/config.mk
+FLOW_EXTRA_INPUTS :=
+FLOW_INPUTS := $(SYNTH_NETLIST) $(FLOW_SDC) $(FLOW_CONFIG_FILES) \
+  $(filter-out $(TREE_HOOKS) $(ROUTE_HOOKS) $(FINISH_HOOKS),$(wildcard flow/*.tcl)) $(FLOW_EXTRA_INPUTS)
 FLOW_THREADS ?= 8
 FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_DIR) \
+  DESIGN_CONFIG=$(CURDIR)/$(lastword $(FLOW_CONFIG_FILES)) WORK_HOME=$(FLOW_DIR) \
   SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) SDC_FILE=$(CURDIR)/$(FLOW_SDC) \
   NUM_CORES=$(FLOW_THREADS) $(FLOW_TOOLS) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
@@ -304,9 +307,11 @@ SIGNOFF_CHECKS := check-floorplan cell-report test-cell-report scan-shift test-s
   test-clock-report ir-report test-ir-report closure test-closure sim test-clock-gates test-clock-gates-mutants \
   test-control-regs test-control-regs-mutant test-eco-patch check-eco-frozen test-eco-frozen
 SIGNOFF_CHECK_JOBS ?= 4
+# The target that builds the layout to be signed off
+SIGNOFF_BUILD := final
 .PHONY: signoff
 signoff: macro-views
-	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory $(SIGNOFF_BUILD)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_OPTIONS) || status=1; \
 	echo "=== project checks: $(SIGNOFF_CHECKS)"; \
@@ -328,3 +333,4 @@ include eco/tests/clock_gates.mk
 test-clock-gates $(CLOCK_GATE_MUTANT_TARGETS): $(ECO_RTL_FILES)
 include eco/tests/control_regs.mk
 include eco/tests/control_regs_formal.mk
+include grade.mk
