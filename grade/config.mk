@@ -4,3 +4,14 @@
 
 include $(dir $(DESIGN_CONFIG))../flow/config.mk
 
+# Clock tree
+# The post-tree hook first delays the modular adders' clock gates, by these cells ahead
+# of each gate's clock pin, then completes the tree as the block does.
+export POST_CTS_TCL = $(PROJECT_DIR)/grade/flow/cts_finish.tcl
+export ADDER_CLOCK_DELAYS = \
+  u_fold.u_adder.u_sum_gate.u_icg {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L} \
+  u_fold.u_adder.u_result_gate.u_icg {BUFx2_ASAP7_75t_L} \
+  u_accumulator.u_adder.u_sum_gate.u_icg {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L} \
+  u_accumulator.u_adder.u_result_gate.u_icg {BUFx2_ASAP7_75t_L} \
+  u_cross_term.u_adder.u_sum_gate.u_icg {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L} \
+  u_cross_term.u_adder.u_result_gate.u_icg {BUFx2_ASAP7_75t_L}

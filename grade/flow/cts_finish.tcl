@@ -1,0 +1,54 @@
+# Clock tree completion of the 1.15 GHz grade
+
+# Delay the modular adders' clock gates
+# The adders' operands come from registers on gated branches that leave the tree later
+# than the adders' own gates, so the built tree clocks the sum registers up to 50 ps
+# before the registers that launch into them. Buffers ahead of each adder's gates take
+# that skew back. The sum gates get more delay than the result gates, which keeps the
+# sum-to-result paths and the result's own fan-out within their slack.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set delayed 0
+foreach {gate cells} $::env(ADDER_CLOCK_DELAYS) {
+  set inst [$block findInst $gate]
+  if {$inst eq "NULL"} {
+    error "adder clock delay: no instance $gate"
+  }
+  set clock_iterm [$inst findITerm CLK]
+  set driver_net [$clock_iterm getNet]
+  if {$driver_net eq "NULL"} {
+    error "adder clock delay: $gate has no clock"
+  }
+  set before [get_property [get_pins $gate/CLK] arrival_max_rise]
+  lassign [$inst getLocation] x y
+  set stage 0
+  foreach master_name $cells {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+      error "adder clock delay: no master $master_name"
+    }
+    incr stage
+    set name "adder_clock_delay${delayed}_$stage"
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    $clock_iterm disconnect
+    $clock_iterm connect $net
+    [$buffer findITerm A] connect $driver_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setSourceType TIMING
+    set driver_net $net
+  }
+  incr delayed
+  estimate_parasitics -placement
+  set after [get_property [get_pins $gate/CLK] arrival_max_rise]
+  puts [format "Adder clock delay: %s behind %d cells, clock pin %.1f ps later" \
+          $gate [llength $cells] [expr {$after - $before}]]
+}
+
+# Hang the SRAM clocks, match the lite clock and repair as the block does
+source [file join [file dirname [info script]] .. .. flow cts_finish.tcl]
