@@ -333,4 +333,5 @@ include eco/tests/clock_gates.mk
 test-clock-gates $(CLOCK_GATE_MUTANT_TARGETS): $(ECO_RTL_FILES)
 include eco/tests/control_regs.mk
 include eco/tests/control_regs_formal.mk
+include tests/closure.mk
 include grade.mk

@@ -23,7 +23,7 @@ GRADE_FINAL_RESULTS := $(GRADE_FLOW_DIR)/results/asap7/$(DESIGN)/eco
 GRADE_TREE_HOOKS := grade/flow/cts_finish.tcl
 GRADE_FLOW_SCRIPTS := $(filter-out $(GRADE_TREE_HOOKS),$(wildcard grade/flow/*.tcl))
 GRADE_CHECKS := check-floorplan cell-report test-cell-report scan-shift test-scan-shift clock-report \
-  test-clock-report ir-report test-ir-report closure test-closure sim test-clock-gates test-clock-gates-mutants \
+  test-clock-report ir-report test-ir-report closure test-closure test-closure-constant sim test-clock-gates test-clock-gates-mutants \
   test-control-regs test-control-regs-mutant check-control-regs-proof test-control-regs-proof-mutant \
   check-control-regs-lockstep test-control-regs-lockstep-mutant
 

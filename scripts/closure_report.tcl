@@ -390,6 +390,7 @@ foreach inst $hold_buffers {
   }
 
   set endpoints {}
+  set untimed {}
   set pending [list [[$inst findITerm Y] getNet]]
   while {[llength $pending] > 0} {
     set net [lindex $pending 0]
@@ -412,12 +413,21 @@ foreach inst $hold_buffers {
         set endpoint_name [get_full_name $endpoint]
         lappend endpoints [list $endpoint_name [expr {$endpoint_name ne $pin_name}]]
       }
-      # A pin that the mode holds constant, such as a clock gate's test enable under
-      # scan_en at 0, times nothing beyond itself, so the pin ends the buffer's reach
+      # A pin that the mode holds constant, such as a scan or test enable under scan_en
+      # at 0, times nothing beyond itself, so the pin ends the buffer's reach. Count it
+      # only where the timer's propagated logic value is 0 or 1. An untimed pin that is
+      # not constant is left out, and a buffer that reaches nothing else fails below.
       if {[llength $reached] == 0 && [regexp {^(ICG|SDF|DFF)} [[$load getMaster] getName]]} {
-        lappend endpoints [list $pin_name 0]
+        if {[sta::pin_sim_logic_value [get_pins $pin_name]] in {0 1}} {
+          lappend endpoints [list $pin_name 0]
+        } else {
+          lappend untimed $pin_name
+        }
       }
     }
+  }
+  if {[llength $endpoints] == 0 && [llength $untimed] > 0} {
+    fail "hold buffer $name reaches no endpoint, only untimed pins that mode $mode does not hold constant, such as [lindex $untimed 0]"
   }
   if {[llength $endpoints] == 0} {
     fail "hold buffer $name reaches no endpoint"
