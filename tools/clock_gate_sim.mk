@@ -10,3 +10,8 @@ clock_gate_sim = poppy sim -f $(1) --top wolin_fau_tb --top clock_gate_check --t
 # Run the unit testbench of the control registers from the file list $(1) into the log $(2)
 control_regs_sim = poppy sim -f $(1) --top control_regs_tb --timescale 1ns/1ps \
   --threads 1 --build-threads 1 > $(2) 2>&1 < /dev/null
+
+# Run the modular adder's unit testbench from the file list $(1) with the plusargs $(2) into
+# the log $(3)
+modular_adder_sim = poppy sim -f $(1) --top modular_adder_tb --timescale 1ns/1ps \
+  --threads 1 --build-threads 1 $(2) > $(3) 2>&1 < /dev/null

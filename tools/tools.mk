@@ -10,8 +10,10 @@ EQUIVALENCE_TOOL ?= eqcheck
 # buffers, 7 to 11 levels and 298 ps of insertion at SS in release 1.0. At 50 ps the
 # tree has 973 buffers.
 CTS_TOOL_ARGS := -max_skew 60 -max_slew 50
-# The post-route ECO's repair, which the router does with a command of its own
+# The post-route ECO's repair, which the router does with a command of its own, and the
+# 1.15 GHz grade's, with more rounds
 ROUTED_REPAIR_TCL := tools/routed_repair.tcl
+GRADE_ROUTED_REPAIR_TCL := tools/routed_repair_grade.tcl
 # Timing repair after the tree and after global routing adds hold buffers only where an
 # end misses the hold margin. Without -hold_missed_only the router's repair also pads
 # ends that meet it narrowly, and after global routing it went on from 927 to 3,271
