@@ -7,10 +7,10 @@ design = "grade/design.json"
 related_clocks = [["clk", "lite_clk"]]
 
 [files]
-# The grade's netlist and the layout of its post-route ECO, in the grade's build folder
+# The grade's netlist and the layout of its closing stages, in the grade's build folder
 synth = "build/grade/synth/wolin_fau.v"
-def = "build/grade/flow/results/asap7/wolin_fau/eco/6_final.def"
-gds = "build/grade/flow/results/asap7/wolin_fau/eco/6_final.gds"
+def = "build/grade/flow/results/asap7/wolin_fau/close/6_final.def"
+gds = "build/grade/flow/results/asap7/wolin_fau/close/6_final.gds"
 
 # Modes, functional first
 [[mode]]
