@@ -14,6 +14,8 @@ CTS_TOOL_ARGS := -max_skew 60 -max_slew 50
 # 1.15 GHz grade's, with more rounds
 ROUTED_REPAIR_TCL := tools/routed_repair.tcl
 GRADE_ROUTED_REPAIR_TCL := tools/routed_repair_grade.tcl
+# The grade's hold repair in scan shift on the routed database
+GRADE_SHIFT_HOLD_TCL := tools/shift_hold_repair.tcl
 # Timing repair after the tree and after global routing adds hold buffers only where an
 # end misses the hold margin. Without -hold_missed_only the router's repair also pads
 # ends that meet it narrowly, and after global routing it went on from 927 to 3,271
