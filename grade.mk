@@ -60,26 +60,34 @@ grade-%: $(GRADE_RTL_FILES)
 	$(MAKE) --no-print-directory $(GRADE_VARIABLES) $*
 
 # Closing stages on the routed database of the post-route ECO, as flow variant close:
-# threshold-voltage swaps for setup in the functional mode, checked in scan shift, then
-# the flow's fill, final report and GDS. The router's extraction reads a few ps more setup
-# slack than sign-off's, so the swaps aim above the grade's 10 ps.
+# hold repair under the shift mode's own constraints, threshold-voltage swaps for setup in
+# the functional mode, checked in scan shift, then the flow's fill, final report and GDS.
+# The router's extraction reads a few ps more setup slack than sign-off's, so the swaps aim
+# above the grade's 10 ps.
 CLOSE_RESULTS = $(FLOW_DIR)/results/asap7/$(DESIGN)/close
 CLOSE_LOGS = $(FLOW_DIR)/logs/asap7/$(DESIGN)/close
 GRADE_SETUP_TARGET := 20
 GRADE_SETUP_PASSES := 20
-CLOSE_STAGE = $(FLOW) FLOW_VARIANT=close RUN_SCRIPT=$(CURDIR)/flow/eco/setup_swap.tcl RUN_LOG_NAME_STEM=$(1) \
-  SETUP_SWAP_TARGET=$(GRADE_SETUP_TARGET) SETUP_SWAP_PASSES=$(GRADE_SETUP_PASSES) $(2) run > /dev/null \
-  || { tail -n 20 $(CLOSE_LOGS)/$(1).log; exit 1; }; \
-  grep -E '^(ECO|Error)' $(CLOSE_LOGS)/$(1).log
+CLOSE_STAGE = $(FLOW) FLOW_VARIANT=close RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2) $(3) run > /dev/null \
+  || { tail -n 20 $(CLOSE_LOGS)/$(2).log; exit 1; }; \
+  grep -E '^(ECO|Error)' $(CLOSE_LOGS)/$(2).log
+SWAP_SETTINGS = SETUP_SWAP_TARGET=$(GRADE_SETUP_TARGET) SETUP_SWAP_PASSES=$(GRADE_SETUP_PASSES)
 
-.PHONY: close-setup close-final
+.PHONY: close-shift-hold close-setup close-final
 
-$(CLOSE_RESULTS)/7_1_setup.odb: $(ECO_RESULTS)/5_2_route.odb flow/eco/setup_swap.tcl
+$(CLOSE_RESULTS)/7_0_shift_hold.odb: $(ECO_RESULTS)/5_2_route.odb grade/flow/shift_hold.tcl $(GRADE_SHIFT_HOLD_TCL)
 	rm -rf $(FLOW_DIR)/{results,logs,reports,objects}/asap7/$(DESIGN)/close
 	mkdir -p $(CLOSE_RESULTS)
-	@$(call CLOSE_STAGE,7_1_setup,SETUP_SWAP_INPUT=$(ECO_RESULTS)/5_2_route.odb SETUP_SWAP_OUTPUT=$@ \
+	@$(call CLOSE_STAGE,grade/flow/shift_hold.tcl,7_0_shift_hold,SHIFT_HOLD_INPUT=$(ECO_RESULTS)/5_2_route.odb \
+	  SHIFT_HOLD_OUTPUT=$@ SHIFT_HOLD_SDC=$(CURDIR)/$(MODE_SDC_DIR)/shift.sdc \
+	  SHIFT_HOLD_REPAIR_TCL=$(CURDIR)/$(GRADE_SHIFT_HOLD_TCL))
+
+close-shift-hold: $(CLOSE_RESULTS)/7_0_shift_hold.odb
+
+$(CLOSE_RESULTS)/7_1_setup.odb: $(CLOSE_RESULTS)/7_0_shift_hold.odb flow/eco/setup_swap.tcl
+	@$(call CLOSE_STAGE,flow/eco/setup_swap.tcl,7_1_setup,$(SWAP_SETTINGS) SETUP_SWAP_INPUT=$< SETUP_SWAP_OUTPUT=$@ \
 	  SETUP_SWAP_SDC=$(CURDIR)/$(MODE_SDC_DIR)/func.sdc)
-	@$(call CLOSE_STAGE,7_1_setup_shift,SETUP_SWAP_INPUT=$@ SETUP_SWAP_CHECK=1 \
+	@$(call CLOSE_STAGE,flow/eco/setup_swap.tcl,7_1_setup_shift,$(SWAP_SETTINGS) SETUP_SWAP_INPUT=$@ SETUP_SWAP_CHECK=1 \
 	  SETUP_SWAP_SDC=$(CURDIR)/$(MODE_SDC_DIR)/shift.sdc SETUP_SWAP_LIST=$(CLOSE_RESULTS)/7_1_setup.swaps)
 
 close-setup: $(CLOSE_RESULTS)/7_1_setup.odb
