@@ -16,8 +16,11 @@ VIEWS_DEF := $(VIEWS_LAYOUT)/6_final.def
 VIEWS_CHAINS := $(RESULTS)/scan_chains.txt
 VIEWS_PLATFORM := $(FLOW_HOME)/platforms/asap7
 VIEWS_SCRIPTS := scripts/views
+# The sign-off modes' constraints, and the core clock period in ps, of the design
+VIEWS_SDC_DIR ?= constraints
+VIEWS_PERIOD := $(shell python3 -c 'import json, sys; print("%g" % (json.load(open(sys.argv[1]))["clocks"][0]["period_ns"] * 1000))' $(SIM_DESIGN))
 VIEWS_ENV := FLOW_CONFIG=flow/config.mk PLATFORM_DIR=$(VIEWS_PLATFORM) DESIGN=$(DESIGN) \
-  VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK)
+  VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_PERIOD=$(VIEWS_PERIOD)
 VIEWS_ROUTER = $(ROUTER_EXE) -threads $(VIEWS_THREADS) -no_init -exit
 
 VIEWS_LEF := $(VIEWS_DIR)/$(DESIGN).lef
@@ -61,19 +64,19 @@ $(VIEWS_LEF): $(VIEWS_WORK)/abstract_raw.lef $(VIEWS_WORK)/layout_facts.tsv $(VI
 	python3 $(VIEWS_SCRIPTS)/abstract.py $(VIEWS_WORK)/abstract_raw.lef $(VIEWS_WORK)/layout_facts.tsv $@
 
 # One session a corner, each with that corner's libraries alone
-$(VIEWS_LIBS): $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_ODB) $(VIEWS_SPEF) constraints/func.sdc \
+$(VIEWS_LIBS): $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_ODB) $(VIEWS_SPEF) $(VIEWS_SDC_DIR)/func.sdc \
     $(VIEWS_SCRIPTS)/write_timing_view.tcl $(VIEWS_SCRIPTS)/libraries.tcl scripts/flow_settings.tcl flow/config.mk
 	@echo "views: timing session at $*"
 	@$(call views_session,$(VIEWS_WORK)/timing_$*.log,ODB=$(VIEWS_ODB) SPEF=$(VIEWS_SPEF) \
-	  MODE_SDC=constraints/func.sdc CORNER=$$(echo $* | tr a-z A-Z) $(VIEWS_ENV) \
+	  MODE_SDC=$(VIEWS_SDC_DIR)/func.sdc CORNER=$$(echo $* | tr a-z A-Z) $(VIEWS_ENV) \
 	  $(VIEWS_ROUTER) $(VIEWS_SCRIPTS)/write_timing_view.tcl)
 
 # One session a mode, whose constraints are written back as numbers
-$(VIEWS_SDCS): $(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc $(VIEWS_ODB) $(VIEWS_SPEF) \
+$(VIEWS_SDCS): $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEWS_SDC_DIR)/%.sdc $(VIEWS_ODB) $(VIEWS_SPEF) \
     $(VIEWS_SCRIPTS)/write_mode_sdc.tcl $(VIEWS_SCRIPTS)/sdc_view.py $(VIEWS_SCRIPTS)/libraries.tcl flow/config.mk
 	@echo "views: constraints session, mode $*"
 	@$(call views_session,$(VIEWS_WORK)/sdc_$*.log,ODB=$(VIEWS_ODB) SPEF=$(VIEWS_SPEF) MODE=$* \
-	  MODE_SDC=constraints/$*.sdc $(VIEWS_ENV) $(VIEWS_ROUTER) $(VIEWS_SCRIPTS)/write_mode_sdc.tcl)
+	  MODE_SDC=$(VIEWS_SDC_DIR)/$*.sdc $(VIEWS_ENV) $(VIEWS_ROUTER) $(VIEWS_SCRIPTS)/write_mode_sdc.tcl)
 	python3 $(VIEWS_SCRIPTS)/sdc_view.py finish $@
 
 $(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_LAYOUT)/6_final.gds

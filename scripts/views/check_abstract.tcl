@@ -1,7 +1,7 @@
 # Load check of the abstract and the timing views
 
 source [file join [file dirname [info script]] libraries.tcl]
-require_environment check_abstract {VIEWS_DIR VIEWS_WORK DESIGN FLOW_CONFIG PLATFORM_DIR}
+require_environment check_abstract {VIEWS_DIR VIEWS_WORK DESIGN FLOW_CONFIG PLATFORM_DIR VIEWS_PERIOD}
 set views $::env(VIEWS_DIR)
 set design $::env(DESIGN)
 source [file join [file dirname [info script]] check_lines.tcl]
@@ -142,7 +142,8 @@ if {[catch {
   close $handle
   read_verilog $top
   link_design views_top
-  create_clock -name clk -period 943 [get_ports clk]
+  set period $::env(VIEWS_PERIOD)
+  create_clock -name clk -period $period [get_ports clk]
   set_propagated_clock [all_clocks]
   set_input_delay 0 -clock clk [get_ports commit_ready]
   set_output_delay 0 -clock clk [get_ports commit_valid]
@@ -156,7 +157,7 @@ if {[catch {
     return [get_property $path slack]
   }
   foreach corner $corners {
-    set output [expr {943.0 - [slack_to [get_ports commit_valid] $corner max]}]
+    set output [expr {$period - [slack_to [get_ports commit_valid] $corner max]}]
     set early [slack_to [get_ports commit_valid] $corner min]
     set hold [expr {-[slack_to [get_pins u_slice/commit_ready] $corner min]}]
     lappend outputs $output

@@ -157,7 +157,8 @@ def main():
            f"{die_x1 - die_x0:g} x {die_y1 - die_y0:g} um with",
            f"{cells - len(facts.macros):,} standard cells and {len(facts.macros)} SRAM macros. "
            "The accelerator places 16 copies of it, and every",
-           "copy uses the same views. Its core clock ``clk`` runs at 943 ps and ``lite_clk`` at half that rate.", "",
+           f"copy uses the same views. Its core clock ``clk`` runs at {modes['func'][0]['clk']:g} ps and ``lite_clk`` "
+           "at half that rate.", "",
            "Files", "-----", ""]
     out += table(["file", "contents"], [
         [f"``{design}.gds``", "the routed layout, top cell ``" + design + "``"],
