@@ -6,6 +6,11 @@
 # a round for any gain, -more_rounds adds the rounds for near misses, faster layers and
 # late nets, and -rounds 8 allows that many rounds of all kinds.
 
+# The limit rounds took out two port buffers on the grade's layout, which every switching
+# port must keep, so the port buffers stay marked for this repair. flow/route_eco.tcl
+# defines port_buffers_dont_touch.
+port_buffers_dont_touch 1
+
 repair_routed_timing \
   -rounds 8 \
   -more_rounds \
