@@ -99,11 +99,14 @@ $(RESULTS)/5_2_route.odb: $(RESULTS)/5_1_grt.odb
 
 # Post-route ECO on the routed database, before fill: repair of slew, capacitance,
 # setup and hold on extracted parasitics, with the touched nets routed again
-$(ECO_RESULTS)/5_2_route.odb: $(RESULTS)/5_2_route.odb $(ECO_SCRIPTS)
+# The ECO starts from the routed database and its constraints
+ECO_START_ODB := $(RESULTS)/5_2_route.odb
+ECO_START_SDC := $(RESULTS)/5_1_grt.sdc
+$(ECO_RESULTS)/5_2_route.odb: $(ECO_START_ODB) $(ECO_SCRIPTS)
 	rm -rf $(FLOW_DIR)/{results,logs,reports,objects}/asap7/$(DESIGN)/eco
 	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_2_routed.odb
-	cp $(RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/5_1_grt.sdc
+	cp $(ECO_START_ODB) $(ECO_RESULTS)/5_2_routed.odb
+	cp $(ECO_START_SDC) $(ECO_RESULTS)/5_1_grt.sdc
 	$(FLOW) FLOW_VARIANT=eco RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_eco run \
 	  > /dev/null
 	@grep -E '^(ECO|Error)' $(FLOW_DIR)/logs/asap7/$(DESIGN)/eco/5_2_eco.log
