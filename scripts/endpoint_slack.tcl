@@ -147,16 +147,27 @@ foreach end $ends {
   set end_pin [get_full_name [get_property $end endpoint]]
   set start [regsub {/[^/]+$} $start_pin {}]
   set endname [regsub {/[^/]+$} $end_pin {}]
-  # Skew: the capture register's early clock arrival less the launch register's late one
-  set skew 0.0
-  set launch_clock_pin [get_pins -quiet [string map {[ \\[ ] \\]} $start]/CLK]
-  set capture_clock_pin [get_pins -quiet [string map {[ \\[ ] \\]} $endname]/CLK]
-  if {$clocks eq "propagated" && [llength $launch_clock_pin] == 1 && [llength $capture_clock_pin] == 1} {
-    set skew [expr {[get_property $capture_clock_pin arrival_min_rise] - [get_property $launch_clock_pin arrival_max_rise]}]
+  # Skew: the capture register's early clock arrival less the launch register's late one,
+  # for a path between registers or into a macro once the clocks are propagated
+  set skew "-"
+  set end_is_port [expr {[llength [get_ports -quiet [string map {[ \\[ ] \\]} $end_pin]]] > 0}]
+  if {$clocks eq "propagated" && [string match */CLK $start_pin] && !$end_is_port} {
+    set launch_clock_pin [get_pins -quiet [string map {[ \\[ ] \\]} $start]/CLK]
+    set capture_clock_pin [get_pins -quiet [string map {[ \\[ ] \\]} $endname]/CLK]
+    if {[llength $capture_clock_pin] == 0} {
+      set capture_clock_pin [get_pins -quiet [string map {[ \\[ ] \\]} $endname]/clk]
+    }
+    if {[llength $launch_clock_pin] != 1 || [llength $capture_clock_pin] != 1} {
+      fail "no clock pin of $start or $endname, so the skew of its path is unknown"
+    }
+    set skew [format %.1f [expr {[get_property $capture_clock_pin arrival_min_rise] \
+                                  - [get_property $launch_clock_pin arrival_max_rise]}]]
+  } elseif {$clocks eq "ideal"} {
+    set skew 0.0
   }
   puts $table [join [list [format %.1f $slack] $endname [unit_of $endname] $start [unit_of $start] $cells \
                        [format %.1f $cell_delay] [format %.1f $wire_delay] [format %.1f $clock_to_output] \
-                       [format %.1f $skew]] "\t"]
+                       $skew] "\t"]
   incr count
 }
 close $table

@@ -25,8 +25,9 @@ def read_endpoints(path):
     rows = []
     for row in csv.DictReader(lines[1:], delimiter="\t"):
         try:
-            for key in ("slack_ps", "cell_ps", "wire_ps", "clock_to_output_ps", "skew_ps"):
+            for key in ("slack_ps", "cell_ps", "wire_ps", "clock_to_output_ps"):
                 row[key] = float(row[key])
+            row["skew_ps"] = None if row["skew_ps"] == "-" else float(row["skew_ps"])
             row["cells"] = int(row["cells"])
         except (KeyError, TypeError, ValueError):
             fail(f"unparsed row in {path}: {row}")
@@ -114,7 +115,7 @@ def main():
         print(f"     - ``{group_of(worst['start'])}``")
         print(f"     - {worst['cells']}")
         print(f"     - {worst['cell_ps']:.0f} / {worst['wire_ps']:.0f} / {worst['clock_to_output_ps']:.0f}")
-        print(f"     - {worst['skew_ps']:+.1f}")
+        print(f"     - {'-' if worst['skew_ps'] is None else format(worst['skew_ps'], '+.1f')}")
     if len(ordered) > args.groups:
         print()
         print(f"{len(ordered) - args.groups} further groups are not listed.")
