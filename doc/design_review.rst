@@ -203,3 +203,78 @@ The rows below are the review's findings, numbered on from the plan's review.
      - remark
      - None. The project has no stuck-at fault list for the gates' enables.
      - not covered
+
+Review of the 1.15 GHz grade
+----------------------------
+
+The grade's budget, trial, RTL changes, constraints and flow settings (see the
+specification, The 1.15 GHz grade) were read against the requirements and the specification
+by a reviewer who had no part in them. The reviewer recomputed the period, port, SRAM, power
+and drop budgets and found them right. The reviewer proved each changed module equal to
+release 1.2's from a zero start with the real clock gate model: the modular adder and the
+fold unit by ABC's ``dprove``, the stream input, stream output, commit port and bank arbiter
+by SymbiYosys with an unbounded PDR engine, each check first seen to fail on a broken copy.
+Both RTLs then ran side by side under the locked testbench's 13 runs and its four-state run,
+915,504 cycles with every output compared and no mismatch, so latency, restart interval and
+the cycles a product are unchanged. Those proofs and the lockstep run are not project
+targets. The rows below are the review's findings, numbered on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 30 26
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 32
+     - The grade's layout broke the 87 ps clock-path slew limit at SS: the SRAM clock buffers' inputs and some trunk wires, up to 229 ps on the release run's routed tree. The flow had no step that meets the limit, since the tree builder's 50 ps aim does not reach those wires.
+     - high
+     - Release 1.2's clock stage runs on the grade's routed database (flow variant ``slew``) ahead of the post-route ECO; 19 BUFx12f took every clock pin under 78.3 ps.
+     - ``make grade-clock-report`` in ``make grade-signoff`` (worst 77.5 ps at SS in func mode on the release run's layout)
+   * - 33
+     - The enables of the sliced queue gates stayed the latest port paths: after the tree 41 of the 68 ends under +50 ps were slice gates, and on the first routed layout ``u_stream_out.gen_gate_slice[3].u_tail_gate`` missed by 6.2 ps from ``m_axis_tready``. The commit port's gates had not failed in the trial.
+     - medium
+     - None in the RTL for this release. On the release run's layout the worst slice gate meets with +7.3 ps at sign-off (+13.5 ps by the router's extraction), the worst end of the grade, and the slices' registers come out up to 56 ps before the clk mean, which fails the port skew item. An enable multiplexer on the port-facing entries in place of a gate would remove the port from the gate enables.
+     - the sign-off slack check (setup at SS, func mode)
+   * - 34
+     - The adders' clock delay buffers raise insertion and skew, delay the paths out of the result registers by 21 to 31 ps, and add hold on the short paths into the sum registers and on scan hops into them; ``scan_out[15]`` missed by 9.5 ps from a delayed accumulator register on the first routed layout.
+     - medium
+     - The repairs after the tree and after routing take these paths with the rest; clk skew at SS is 126.1 ps on the release run's layout, and the delayed sum registers that begin or end scan chains now fail the port skew item of sign-off (see the run record *Release 1.3, the 1.15 GHz grade*, Open), and the hold buffers by class are in the closure report.
+     - the sign-off slack check, ``make grade-closure`` and ``make grade-clock-report``
+   * - 35
+     - The trial tables' skew column read 0 after the tree, because the script did not find the registers' clock pins and fell back to 0 without saying so, so the tables do not show the 52 ps by which the adders' capture came first.
+     - medium
+     - scripts/endpoint_slack.tcl now fails when it cannot find a register's clock pin, and writes ``-`` where a path has no two registers. The 52 ps comes from the flow's own path report; runs/trial_1_3 says that the column was not measured.
+     - the run record *Release 1.3, the 1.15 GHz grade*, Trial
+   * - 36
+     - Without the ``clk`` launch on the AXI4-Lite inputs in the flow's constraints, their shift hold was left to the end, and the three texts that describe what replaces it disagreed.
+     - medium
+     - Closing stage 7_0_shift_hold repairs hold under the shift constraints alone to the flow's 5 ps margin; on the release run's layout it found five ends down to -8.5 ps and left none under the margin. The specification describes it (The 1.15 GHz grade, Grade clock tree and flow); the flow constraints' comment, which speaks of the hold stage after global routing, was left as it stands so as not to restart the release run.
+     - the sign-off slack check (hold at FF, shift mode)
+   * - 37
+     - With an operand of q or more, the adder returns an unreduced result, in the grade as in release 1.2, and the register ``corrected_top`` is constant 0 while both operands are below q, so no test can see its loss.
+     - low
+     - None. The interface keeps every word below q, and the grade's adder equals release 1.2's for every input by the review's proof.
+     - the review's proof (not a project target)
+   * - 38
+     - The adder's unit testbench has no reset during traffic and no comparison with release 1.2's adder, and the 48 queue gates are not in the clock gate check: a commit-port slice with its enable held at 1 was caught by only one of five bench runs.
+     - low
+     - Open. The clock gate check and its mutant list cover the adders' and ``u_control``'s gates only.
+     - not covered
+   * - 39
+     - scripts/cell_split.py failed on the grade's layout on the adders' delay buffers, which fit none of its classes.
+     - low
+     - A class for ``adder_clock_delay*`` under the clock tree.
+     - the cells by origin in the run record *Release 1.3, the 1.15 GHz grade*
+   * - 41
+     - ``make test-closure-constant`` did not fail on the grade's layout: its bad input needs a hold buffer whose only loads are scan enable pins, which release 1.2's layout has and the grade's does not.
+     - low
+     - Open. The test needs a bad input that does not depend on the layout.
+     - not covered (a listed miss of the grade's whole run)
+   * - 40
+     - Text: the specification's cell and register counts of the trial and the sum stage were off by one or two, the bank arbiter's comment in the grade's patch names ``e_bank_q`` and ``z2_bank_q``, which the patch removes, and the interface and integration notes still speak of 943 ps only.
+     - low
+     - The specification's counts are mended. The arbiter's comment and the two documents are left for a later release, since a change of the RTL would restart the release run.
+     - not covered

@@ -403,6 +403,54 @@ block takes each of the eleven 64x256 macros at 2.0 mW and each of the two 256x6
 macros at 1.2 mW, which is 24.4 mW in all. These are estimates. When you have power
 figures for the real memories, you must scale the block's power and drop with them.
 
+The 1.15 GHz grade
+------------------
+
+Release 1.3 adds a grade of the same slice with ``clk`` at 870 ps (1.15 GHz) and
+``lite_clk`` at 1,740 ps, on the same outline, pins, bumps, keep-out and routing layers, so
+that the same slot takes either grade. Everything on this page holds for it except the
+figures below, which come from the grade's layout and its whole sign-off run (``make
+grade-signoff`` on commit c6772d8). That run is not signed off: the registers on the grade's
+port paths lie up to 63.4 ps from the clock mean at SS, against 43.5 ps, so the grade's
+insertion delays and its ``lite_clk`` window may still change. Its views are built by ``make grade-views`` into
+``build/grade/views/handoff``, in the same form as release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2
+     - grade
+   * - ``clk`` period
+     - 943 ps
+     - 870 ps
+   * - ``lite_clk`` period
+     - 1,886 ps
+     - 1,740 ps
+   * - ``clk`` insertion at SS, min / mean / max
+     - 259.4 / 285.8 / 316.5 ps
+     - 267.1 / 323.2 / 393.2 ps
+   * - ``clk`` insertion at FF, min / mean / max
+     - 146.4 / 163.1 / 184.8 ps
+     - 154.7 / 185.1 / 226.4 ps
+   * - ``lite_clk`` registers' mean after the core's, SS / FF
+     - 17.8 / 21.4 ps
+     - 16.6 / 15.4 ps
+   * - worst slew of a clock network pin
+     - 85.0 ps at SS (limit 94 ps)
+     - 77.5 ps at SS (limit 87 ps)
+   * - power at TT, standard cells and SRAM estimate
+     - 10.01 + 24.44 mW
+     - 11.22 + 26.51 mW
+   * - drop at 1.25 times the workload's power, VDD / VSS
+     - 12.0 / 13.1 mV
+     - 14.3 / 13.1 mV
+
+The port budgets keep their external delays in picoseconds (470, 470, 380 and 850 ps; 3 ns
+in shift), so the block's own share of each port path shrinks by 73 ps at ``clk`` and 146
+ps at ``lite_clk`` (*Wolin-FAU specification*, The 1.15 GHz grade, Port budgets). The SRAM
+power estimate is 2.17 mW for each 64x256 macro and 1.30 mW for each 256x64 macro.
+
 Open items
 ----------
 

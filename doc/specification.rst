@@ -1431,6 +1431,217 @@ the removed buffers back. The figures of the ECO, the cells that it added, remov
 swapped and the nets that it routed again are in the run record *Release 1.2, the ECO
 on release 1.1*.
 
+The 1.15 GHz grade
+------------------
+
+Release 1.3 adds a faster grade of the same slice for the same slot: ``clk`` at 870 ps
+(1.15 GHz) at SS, 0.63 V, 100 C, and ``lite_clk`` at 1,740 ps, still ``clk`` divided by two
+and synchronous to it. The grade keeps release 1.2's function, ``LANES`` = 2, the outline,
+ports, pin edges and pin order, the keep-out, bumps, routing layers, 13 macros and 16 scan
+chains, and every other target of this specification. Its sign-off limits are
+signoff/wolin_fau_1150.limits.toml. It is a new implementation from synthesis, with its own
+constraints (grade/constraints), flow settings (grade/config.mk, which starts from
+flow/config.mk), build folder (build/grade) and sign-off configuration. Its RTL is release
+1.2's with the grade's timing changes as the patch grade/rtl.patch, which make applies to a
+copy. Every target X of the Makefile runs for the grade as ``make grade-X``.
+
+Period budget
+^^^^^^^^^^^^^
+
+A stage of the grade has about 690 ps for logic and wire at SS. That is the 870 ps period
+less 28 ps of setup uncertainty, about 85 ps of clock-to-output and 35 ps of setup for an
+SDFH flip-flop, and about 35 ps of late derate on a 700 ps path. Skew between the launching
+and capturing registers comes on top. Release 1.2's worst paths ran 24 to 27 cells and about
+700 ps of logic into the modular adders' sum stages, with the capture clock 31 to 37 ps
+ahead of the launch clock, so at 870 ps the logic alone would miss by about 10 ps and the
+skew by 30 ps more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.2 (943 ps)
+     - grade (870 ps)
+   * - setup uncertainty
+     - 28 ps
+     - 28 ps
+   * - clock-to-output and setup of an SDFH flip-flop
+     - about 120 ps
+     - about 120 ps
+   * - derate (5% of the path)
+     - about 40 ps
+     - about 35 ps
+   * - left for logic and wire
+     - about 750 ps
+     - about 690 ps
+
+Port budgets
+^^^^^^^^^^^^
+
+The external delays stay in picoseconds, because they are delays outside the block that a
+faster clock does not shorten. The share left inside the block is the period less the
+external delay and the 28 ps setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - external delay
+     - left inside, release 1.2
+     - left inside, grade
+   * - ``s_axis_*``, ``m_axis_*``
+     - ``clk``
+     - 470 ps
+     - 445 ps
+     - 372 ps
+   * - ``commit_*``, ``test_mode``, scan ports
+     - ``clk``
+     - 380 ps
+     - 535 ps
+     - 462 ps
+   * - ``s_axil_*``
+     - ``lite_clk``
+     - 850 ps
+     - 1,008 ps
+     - 862 ps
+   * - ``irq``
+     - ``lite_clk``
+     - 380 ps
+     - 1,478 ps
+     - 1,332 ps
+   * - ``rst_n``, ``lite_rst_n``
+     - none
+     - asynchronous
+     - at most 943 ps
+     - at most 870 ps
+   * - every port in shift mode
+     - ``scan_clk``
+     - 3.0 ns
+     - 6.97 ns
+     - 6.97 ns
+
+The stream ports lose most. A clock gate whose enable comes from a stream or commit port
+sees its clock ahead of its registers by its own subtree, so its enable path is shorter
+than the 372 ps (see Grade RTL changes).
+
+SRAM access
+^^^^^^^^^^^
+
+The fakeram views give 218 ps from clock to read data and 50 ps of setup on every input,
+taken 10% later at SS by the macros' derate. A read path thus has about 870 - 240 - 28 - 35
+= 567 ps, less derate, for the wires from the macro and the logic to the next register
+(release 1.2: 640 ps). An address, data or enable path has about 870 - 85 - 55 - 28 = 702 ps
+less the macro clock's lead over its drivers (see Clock tree).
+
+Power and drop at 1.15 GHz
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Dynamic power scales with the clock. Release 1.2's 10.01 mW of standard cells becomes
+about 10.85 mW at 1.15 GHz before the grade's added cells, against the grade's aim of at
+most 11.5 mW. The SRAM estimate rises to 11 x 2.17 + 2 x 1.30 = 26.5 mW, so the block
+draws about 37.4 mW. Drop is linear in the current, so release 1.2's 12.0 and 13.1 mV at
+1.25 times the workload's power become about 13.0 and 14.2 mV, within the 19 mV limit.
+
+Trial at 870 ps
+^^^^^^^^^^^^^^^
+
+Release 1.2's RTL, synthesized and placed at 870 ps under the grade's constraints with
+scan flip-flops, clock gates, OCV and uncertainty, met placed timing at SS with +55.5 ps
+and ideal clocks: no end failed, and 332 ends lay below +100 ps, most of them in the
+modular adders' sum stages of the fold and cross-term units and the lanes' multipliers.
+Taken on through the clock tree, the same netlist missed by up to 32 ps on the
+tree's estimates: the enables of four of the six clock gates of the stream queues, whose
+enables come from the ports (the commit port's two met with +18 ps), and the adders' sum
+stages, whose capture clock came up to 52 ps before their launch clock. The run record *Release 1.3, the 1.15 GHz grade*
+gives the tables by unit and slack bin and the fix planned for each class.
+
+Grade RTL changes
+^^^^^^^^^^^^^^^^^
+
+Each change keeps the latency and restart interval of its unit, so the cycles a product
+are those of release 1.2, and every port behaves as in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - change
+     - reason
+   * - stream input, stream output, commit port
+     - each entry of the two-entry queue is clocked by eight gates of 32 bits in place of
+       one gate, all with the same enable
+     - a gate with about 260 registers saw its clock about 110 ps before them, so its
+       enable, which comes from a port's valid or ready, missed by up to 32 ps after the
+       tree
+   * - modular adder
+     - the sum stage adds eight 64-bit quarters, six prefix levels deep, each upper
+       quarter for both carries in, and the result stage chains the three quarter carries
+       ahead of its select
+     - the sum stages were the largest class of late ends on every layout, 16 to 18 cells
+       and about 700 ps from the operand registers; the prefix tree loses a level and its
+       last level fans out to 32 in place of 64
+   * - bank arbiter
+     - the Z2 and E read register takes its bank selects from eight copies, each driving
+       32 bits
+     - the read register missed by 74 ps on the first layout, its bank select driving the
+       whole word across the banks
+   * - fold unit
+     - the adder's operand multiplexer takes its selects from eight copies of
+       ``u_prime_add`` and ``stage2_e``
+     - the fold adder's low quarters missed by 52 ps from ``u_prime_add`` on the first
+       layout
+
+The sum stage holds 912 registers in each adder in place of 775. ``make
+test-modular-adder`` checks the grade's adder alone against (a + b) mod q and (a - b) mod
+q over 200,000 operations with operands at and around 0, 1, q - 1 and every quarter's carry
+boundary, and ``make test-modular-adder-mutant`` shows it failing on an adder whose
+corrected quarters never take a carry in.
+
+Grade clock tree and flow
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The grade builds its tree as the block does and then delays each modular adder's clock
+gates: two BUFx2 ahead of each sum gate (41 to 50 ps) and one ahead of each result gate
+(21 to 31 ps), by the tree's estimate. The adders' operands come from gated registers on
+branches that leave the tree later than the adders' own gates, and the built tree clocked
+the sum registers up to 52 ps before the registers that launch into them. The result gate
+gets less delay, so that the paths from the sum to the result registers and from the result
+registers onwards keep their slack. The lite clock match, the SRAM clocks and the
+clock-path slew limit of 87 ps (a tenth of the period, ``set_max_transition -clock_path``
+in each of the grade's constraint files) follow the block's scheme.
+
+The grade's flow constraints carry no ``clk`` launch on the AXI4-Lite inputs. In scan test
+the tester drives those inputs against the scan clock, and no functional mode has that
+launch, which in release 1.1's flow constraints also reached the ``lite_clk`` captures with
+the 28 ps hold uncertainty between the domains. The grade repairs the shift mode's hold
+instead under that mode's own constraints: a closing stage on the routed database reads
+the shift constraints alone on extracted wires and repairs every end under the flow's 5 ps
+margin. On the release run's layout it found five ends in shift down to -8.5 ps and left
+none under the margin.
+
+Timing repair after the tree aims 40 ps above zero, because on the first layouts the late
+classes lost 40 to 124 ps between the tree's estimate and the routed extraction. The tree
+builder's slew aim does not reach the long wires to the SRAM clock buffers and a few trunk
+nets, so release 1.2's clock stage runs on the routed database (flow variant ``slew``) and
+puts BUFx12f on every clock wire whose pins are over 90% of the 87 ps limit. The post-route
+ECO then starts from that database and repairs with more rounds than the block's, with the
+port buffers held. The flow variant ``close`` repairs hold in scan shift, swaps LVT cells on
+the late paths for their SLVT twins, which have the same outline and pins, to +20 ps by the
+router's extraction, checks the swaps in scan shift, and fills and writes the GDS.
+
+State of the grade
+^^^^^^^^^^^^^^^^^^
+
+The grade's first whole sign-off run (commit c6772d8) passed every check of the sign-off
+command but the clocks check, with setup +7.3 ps at SS, hold +3.7 ps at FF, 11.22 mW of
+standard cells at TT and a drop of 14.3 mV at 1.25 times the workload's power. The clocks
+check fails on the registers of port paths, which must lie within 5% of the period (43.5
+ps) of the clock mean: the stream output's head registers behind their gate slices come
+out up to 56 ps before it, and the fold adder's delayed sum registers that begin or end scan chains
+63 ps after it. The two items stand in ``signoff/pending``, and the run record *Release
+1.3, the 1.15 GHz grade* gives the figures and what stays open.
+
 Power grid and bumps
 --------------------
 
@@ -1724,7 +1935,7 @@ The project's own checks cover what the sign-off command does not measure.
    * - ``make ir-report``
      - the static drop at 1.25 times the workload's power and its worst location on each rail, from the sign-off ir check
    * - ``make ci``
-     - the function checks beside synthesis and the flow through placement, then equivalence of the placed netlist, ``make early`` on the placed DEF and the floorplan and scan check with its test, in about 12 minutes
+     - the function checks beside synthesis and the flow through placement of both grades, then equivalence of the placed netlist, ``make early`` on the placed DEF of each grade and the floorplan and scan check with its test, in about 14 minutes
    * - ``make test-clock-gates``, ``make test-clock-gates-mutants``
      - that every clock gate of the modular adders and of ``u_control`` pulses only in a
        cycle whose load condition the ports ask for, over five bench runs on the ECO's
@@ -1738,8 +1949,27 @@ The project's own checks cover what the sign-off command does not measure.
    * - ``make check-eco-frozen``, ``make test-eco-frozen``
      - that the frozen table of the ECO's sign-off configuration lists exactly the cells
        that the ECO removed, and that the comparison fails on a table short of one
+   * - ``make check-control-regs-proof``, ``make test-control-regs-proof-mutant``
+     - that the ECO's ``control_regs`` equals release 1.1's, every register and output,
+       with ``scan_en`` at 0, by the equivalence checker, and that the proof fails on a
+       narrowed clock gate enable
+   * - ``make check-control-regs-lockstep``, ``make test-control-regs-lockstep-mutant``
+     - both versions of ``control_regs`` in lockstep under the same random traffic and
+       resets, 5 million ``clk`` cycles each at 2:1, at 1:1 and with free clocks, and that
+       the run fails on the same mutant
+   * - ``make test-closure-constant``
+     - that the closure report fails on a hold buffer whose load pins are untimed but not
+       held constant by the mode
+   * - ``make test-modular-adder``, ``make test-modular-adder-mutant``
+     - the grade's modular adder alone against (a + b) mod q and (a - b) mod q over
+       200,000 operations, and that the testbench fails on an adder whose corrected
+       quarters never take a carry in
    * - ``make signoff``
      - release 1.1's flow to the GDS, the ECO on its routed database, the whole sign-off command on the ECO's layout in both modes, and the project's own checks on that layout with their tests, four at a time
+   * - ``make grade-signoff``
+     - the grade's flow from synthesis to the GDS, the whole sign-off command on its layout
+       under ``signoff/wolin_fau_1150.toml``, and the project's own checks on that layout
+       with their tests, four at a time
 
 ``make signoff-route`` runs only the slack, electrical and clocks checks of the sign-off
 command on the routed layout.
