@@ -268,13 +268,13 @@ targets. The rows below are the review's findings, numbered on.
      - low
      - A class for ``adder_clock_delay*`` under the clock tree.
      - the cells by origin in the run record *Release 1.3, the 1.15 GHz grade*
-   * - 41
-     - ``make test-closure-constant`` did not fail on the grade's layout: its bad input needs a hold buffer whose only loads are scan enable pins, which release 1.2's layout has and the grade's does not.
-     - low
-     - Open. The test needs a bad input that does not depend on the layout.
-     - not covered (a listed miss of the grade's whole run)
    * - 40
      - Text: the specification's cell and register counts of the trial and the sum stage were off by one or two, the bank arbiter's comment in the grade's patch names ``e_bank_q`` and ``z2_bank_q``, which the patch removes, and the interface and integration notes still speak of 943 ps only.
      - low
      - The specification's counts are mended. The arbiter's comment and the two documents are left for a later release, since a change of the RTL would restart the release run.
      - not covered
+   * - 41
+     - ``make test-closure-constant`` did not fail on the grade's layout: its bad input needs a hold buffer whose only loads are scan enable pins, which release 1.2's layout has and the grade's does not.
+     - low
+     - Open. The test needs a bad input that does not depend on the layout.
+     - not covered (a listed miss of the grade's whole run)
