@@ -298,9 +298,10 @@ this record was written, these had ended:
 whose only loads are scan enable pins, which release 1.2's layout has and the grade's does
 not, so the report passes where the test expects it to fail. It stays in as a listed miss;
 the test needs a bad input that does not depend on the layout. ``make grade-clock-report``
-(both modes) and ``make grade-closure`` were still running. Their func-mode clock figures
-above come from ``make grade-clock-report`` in the development checkout, whose final DEF is
-byte for byte the clean run's.
+and ``make grade-closure`` ended after this record was first written: the clock report
+passed in both modes (worst clock-network slew 77.5 ps at SS), and the closure report wrote
+its summary. The whole ``make grade-signoff`` took 144 minutes and exited 2, for the clocks
+item of sign-off and ``test-closure-constant``.
 
 Open
 ----
