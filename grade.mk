@@ -22,7 +22,7 @@ GRADE_SLEW_RESULTS := $(GRADE_FLOW_DIR)/results/asap7/$(DESIGN)/slew
 # The grade's layout after its closing stages is its final one
 GRADE_FINAL_RESULTS := $(GRADE_FLOW_DIR)/results/asap7/$(DESIGN)/close
 # The grade's hooks of the tree stage restart the flow there, its other scripts at the floorplan
-GRADE_TREE_HOOKS := grade/flow/cts_finish.tcl
+GRADE_TREE_HOOKS := grade/flow/cts_finish.tcl grade/flow/port_clock_balance.tcl grade/flow/scan_ends.tcl
 GRADE_FLOW_SCRIPTS := $(filter-out $(GRADE_TREE_HOOKS),$(wildcard grade/flow/*.tcl))
 GRADE_CHECKS := check-floorplan cell-report test-cell-report scan-shift test-scan-shift clock-report \
   test-clock-report ir-report test-ir-report closure test-closure test-closure-constant sim test-clock-gates test-clock-gates-mutants \

@@ -52,3 +52,22 @@ foreach {gate cells} $::env(ADDER_CLOCK_DELAYS) {
 
 # Hang the SRAM clocks, match the lite clock and repair as the block does
 source [file join [file dirname [info script]] .. .. flow cts_finish.tcl]
+
+# Bring the port registers' branches to the mean clock arrival, and keep the scan chains'
+# ends near it
+source [file join [file dirname [info script]] port_clock_balance.tcl]
+source [file join [file dirname [info script]] scan_ends.tcl]
+
+# Legalize the new cells, read the constraints again, so that the port budgets count from
+# the new mean arrival, and repair what the two steps changed
+detailed_placement
+read_sdc $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
