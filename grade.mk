@@ -27,7 +27,8 @@ GRADE_FLOW_SCRIPTS := $(filter-out $(GRADE_TREE_HOOKS),$(wildcard grade/flow/*.t
 GRADE_CHECKS := check-floorplan cell-report test-cell-report scan-shift test-scan-shift clock-report \
   test-clock-report ir-report test-ir-report closure test-closure test-closure-constant sim test-clock-gates test-clock-gates-mutants \
   test-control-regs test-control-regs-mutant check-control-regs-proof test-control-regs-proof-mutant \
-  check-control-regs-lockstep test-control-regs-lockstep-mutant test-modular-adder test-modular-adder-mutant
+  check-control-regs-lockstep test-control-regs-lockstep-mutant test-modular-adder test-modular-adder-mutant \
+  test-queue-gates test-queue-gates-mutants
 
 # The grade's files in place of release 1.2's. Every folder that a check writes moves
 # under build/grade, so that both releases can be checked side by side.
@@ -59,6 +60,7 @@ $(GRADE_RTL_FILES) &: $(ECO_RTL_FILES) $(GRADE_RTL_PATCH)
 grade-rtl: $(GRADE_RTL_FILES)
 
 include grade/tests/modular_adder.mk
+include grade/tests/queue_gates.mk
 
 grade-%: $(GRADE_RTL_FILES)
 	$(MAKE) --no-print-directory $(GRADE_VARIABLES) $*
