@@ -261,8 +261,8 @@ targets. The rows below are the review's findings, numbered on.
    * - 38
      - The adder's unit testbench has no reset during traffic and no comparison with release 1.2's adder, and the 48 queue gates are not in the clock gate check: a commit-port slice with its enable held at 1 was caught by only one of five bench runs.
      - low
-     - Open. The clock gate check and its mutant list cover the adders' and ``u_control``'s gates only.
-     - not covered
+     - ``make test-modular-adder`` also runs the block's own adder testbench, whose locked copy resets the adder with operations in flight, on the grade's adder with its scan enable tied low (15,305 operations). A check beside the testbench judges each of the 48 queue slice gates in every clk cycle against the load condition that it derives from the queue's own state and handshakes. The clock gate check of the adders and ``u_control`` still takes its period from release 1.2's design description (943 ps), which a zero-delay run of the RTL does not feel.
+     - ``make grade-test-modular-adder`` and its mutant run (86 errors from the block's testbench), ``make grade-test-queue-gates`` (seven bench runs) and ``make grade-test-queue-gates-mutants`` (each of the six gate kinds held at 1 caught in every run)
    * - 39
      - scripts/cell_split.py failed on the grade's layout on the adders' delay buffers, which fit none of its classes.
      - low
@@ -271,10 +271,10 @@ targets. The rows below are the review's findings, numbered on.
    * - 40
      - Text: the specification's cell and register counts of the trial and the sum stage were off by one or two, the bank arbiter's comment in the grade's patch names ``e_bank_q`` and ``z2_bank_q``, which the patch removes, and the interface and integration notes still speak of 943 ps only.
      - low
-     - The specification's counts are mended. The arbiter's comment and the two documents are left for a later release, since a change of the RTL would restart the release run.
-     - not covered
+     - The specification's counts are mended, and the interface says that its periods are release 1.2's and points to the grade's figures in the integration notes. The arbiter's comment is left for a later release, since a change of the RTL restarts the grade's build from synthesis.
+     - the arbiter's comment: not covered
    * - 41
      - ``make test-closure-constant`` did not fail on the grade's layout: its bad input needs a hold buffer whose only loads are scan enable pins, which release 1.2's layout has and the grade's does not.
      - low
-     - Open. The test needs a bad input that does not depend on the layout.
-     - not covered (a listed miss of the grade's whole run)
+     - The test now names, in a copy of the layout, the first buffer that drives only scan enable pins as a hold buffer, so its bad input exists on any layout of the block.
+     - ``make grade-test-closure-constant`` (the report fails on ``hold_scan_enable_test``)

@@ -21,6 +21,11 @@ Ports
 All outputs are driven from registers, except the handshake outputs, which are a
 register gated by the synchronized reset of their domain (see Resets).
 
+The periods on this page are those of release 1.2 (``clk`` at 943 ps). The 1.15 GHz grade
+(release 1.3) has the same ports, registers, protocol and latencies with ``clk`` at 870 ps
+and ``lite_clk`` at 1,740 ps: wherever this page gives 943 ps, read 870 ps for the grade
+(*Wolin-FAU integration notes*, The 1.15 GHz grade).
+
 .. list-table::
    :header-rows: 1
 

@@ -1611,6 +1611,21 @@ registers onwards keep their slack. The lite clock match, the SRAM clocks and th
 clock-path slew limit of 87 ps (a tenth of the period, ``set_max_transition -clock_path``
 in each of the grade's constraint files) follow the block's scheme.
 
+Sign-off holds every register on a port path within 5% of the period (43.5 ps) of its
+clock's mean arrival, at every corner. The tree builder balances each gate's branch on its
+own, so on the first whole run the branches with few levels (the stream output's and commit
+port's head slices behind their gates, and an ungated branch of commit, fold status and
+reset registers) clocked their port registers up to 56 ps before the mean, and four scan
+chains began or ended at adder registers behind the delayed gates, one of them 63 ps after
+it. Once the tree is complete, the grade's hook therefore delays each early port register's
+branch: it puts a BUFx4f ahead of the highest cell on the register's clock path whose whole
+branch stays within 20 ps of the mean, takes a buffer out again if its branch then ends
+later than that, and repeats on the new arrivals. It then moves the nearest register within
+20 ps of the mean to each scan chain end that lies outside, by three connections at that
+end, and repairs timing again. On the grade's tree it added 16 buffers in four rounds and
+moved four chain ends, which left the port registers from -21.1 to +15.7 ps of the mean by
+the tree's estimate at SS.
+
 The grade's flow constraints carry no ``clk`` launch on the AXI4-Lite inputs. In scan test
 the tester drives those inputs against the scan clock, and no functional mode has that
 launch, which in release 1.1's flow constraints also reached the ``lite_clk`` captures with
