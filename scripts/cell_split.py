@@ -25,6 +25,7 @@ CLASSES = [
     ("clock tree", "ECO clock buffers", "eco_clkbuf_*", "name", re.compile(r"^eco_clkbuf_")),
     ("clock tree", "ECO clock slew buffers", "clock_slew_buffer*", "name", re.compile(r"^clock_slew_buffer\d+$")),
     ("clock tree", "adders' clock delay", "adder_clock_delay*", "name", re.compile(r"^adder_clock_delay\d+_\d+$")),
+    ("clock tree", "port clock delay", "port_clock_delay*", "name", re.compile(r"^port_clock_delay\d+$")),
     ("hold", "hold buffers", "hold*", "name", re.compile(r"^hold\d+$")),
     ("repair", "rebuffering", "rebuffer*", "name", re.compile(r"^rebuffer\d+$")),
     ("repair", "slew and load", "load_slew*", "name", re.compile(r"^load_slew\d+$")),

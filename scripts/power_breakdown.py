@@ -500,7 +500,12 @@ def run(args):
         rows.append(power_row(f"*{title}, sum*", number_of_cells, subtotal, total))
         section_totals[title] = sum(subtotal)
 
-    add_section("Clock network", [(("clock", label), label) for label in CLOCK_ROWS + ["register clock pins"]])
+    # Clock cells of a class outside the usual rows, such as the ECO's or the grade's delay
+    # and slew buffers, get rows of their own after them
+    other_clock_rows = sorted(label for kind, label in counts if kind == "clock" and label not in CLOCK_ROWS
+                              and label != "register clock pins")
+    add_section("Clock network", [(("clock", label), label)
+                                  for label in CLOCK_ROWS + other_clock_rows + ["register clock pins"]])
     add_section("Registers, data part", [(("register", unit), f"{unit} ({UNIT_NAMES[unit]})") for unit, _, _ in UNITS])
     add_section("Combinational logic of synthesis", [(("logic", unit), f"{unit} ({UNIT_NAMES[unit]})")
                                                      for unit, _, _ in UNITS] + [(("logic", None), "no unit found")])
