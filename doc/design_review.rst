@@ -236,12 +236,12 @@ targets. The rows below are the review's findings, numbered on.
    * - 33
      - The enables of the sliced queue gates stayed the latest port paths: after the tree 41 of the 68 ends under +50 ps were slice gates, and on the first routed layout ``u_stream_out.gen_gate_slice[3].u_tail_gate`` missed by 6.2 ps from ``m_axis_tready``. The commit port's gates had not failed in the trial.
      - medium
-     - None in the RTL for this release. On the release run's layout the worst slice gate meets with +7.3 ps at sign-off (+13.5 ps by the router's extraction), the worst end of the grade, and the slices' registers come out up to 56 ps before the clk mean, which fails the port skew item. An enable multiplexer on the port-facing entries in place of a gate would remove the port from the gate enables.
+     - None in the RTL for this release. The slice gates stay the grade's worst ends: +7.3 ps at sign-off on the first whole run's layout (a stream output slice from ``m_axis_tready``), and +3.3 ps on the release layout (a commit port slice from ``commit_ready``), once the port clock balance had brought the slices' registers from up to 56 ps before the clk mean to within 35.1 ps of it. An enable multiplexer on the port-facing entries in place of a gate would remove the port from the gate enables.
      - the sign-off slack check (setup at SS, func mode)
    * - 34
      - The adders' clock delay buffers raise insertion and skew, delay the paths out of the result registers by 21 to 31 ps, and add hold on the short paths into the sum registers and on scan hops into them; ``scan_out[15]`` missed by 9.5 ps from a delayed accumulator register on the first routed layout.
      - medium
-     - The repairs after the tree and after routing take these paths with the rest; clk skew at SS is 126.1 ps on the release run's layout, and the delayed sum registers that begin or end scan chains now fail the port skew item of sign-off (see the run record *Release 1.3, the 1.15 GHz grade*, Open), and the hold buffers by class are in the closure report.
+     - The repairs after the tree and after routing take these paths with the rest, and the hold buffers by class are in the closure report. On the first whole run's layout the delayed sum registers that began or ended scan chains failed the port skew item of sign-off; the tree hook now moves every chain end that lies more than 20 ps from the clk mean, and the release layout's port registers lie within 35.1 ps of it at SS.
      - the sign-off slack check, ``make grade-closure`` and ``make grade-clock-report``
    * - 35
      - The trial tables' skew column read 0 after the tree, because the script did not find the registers' clock pins and fell back to 0 without saying so, so the tables do not show the 52 ps by which the adders' capture came first.

@@ -1649,13 +1649,13 @@ State of the grade
 ^^^^^^^^^^^^^^^^^^
 
 The grade's first whole sign-off run (commit c6772d8) passed every check of the sign-off
-command but the clocks check, with setup +7.3 ps at SS, hold +3.7 ps at FF, 11.22 mW of
-standard cells at TT and a drop of 14.3 mV at 1.25 times the workload's power. The clocks
-check fails on the registers of port paths, which must lie within 5% of the period (43.5
-ps) of the clock mean: the stream output's head registers behind their gate slices come
-out up to 56 ps before it, and the fold adder's delayed sum registers that begin or end scan chains
-63 ps after it. The two items stand in ``signoff/pending``, and the run record *Release
-1.3, the 1.15 GHz grade* gives the figures and what stays open.
+command but the clocks check, on the registers of port paths, which lay up to 63.4 ps from
+the clk mean at SS. With the port clock balance and the scan chain ends of the tree hook,
+the release run (commit 7386311) signs off: setup +3.3 ps at SS, hold +3.7 ps at FF, the
+port registers within 35.1 ps of the mean at SS, 11.25 mW of standard cells at TT and a drop of 14.3 mV
+at 1.25 times the workload's power. Setup misses the grade's aim of +10 ps, at the commit
+port's gate enables, which the balance moved later against ``commit_ready``. The run record
+*Release 1.3, the 1.15 GHz grade* gives the figures and what stays open.
 
 Power grid and bumps
 --------------------

@@ -165,6 +165,28 @@ over the whole core, marked "whole core".
      - not recorded
      - 0 (router); sign-off drc passes
      - 53.6%
+   * - `release 1.3 <release_1_3.rst>`__, the 1.15 GHz grade's first whole sign-off run
+     - c6772d8 (release 1.2's RTL with grade/rtl.patch)
+     - GDS, whole sign-off run (clocks failed on port skew), every project check (test-closure-constant failed)
+     - 2
+     - 76,028
+     - +7.3 (sign-off, func SS, extracted, 870 ps)
+     - 0
+     - +3.7 (func and shift, FF)
+     - not recorded
+     - 0 (router); sign-off drc passes
+     - 54.5%
+   * - `release 1.3 <release_1_3.rst>`__, the grade with the port clock balance, whole sign-off and signoff --release
+     - 7386311 (the same RTL)
+     - GDS, whole sign-off run, every project check, make grade-views, signoff --release
+     - 2
+     - 76,568
+     - +3.3 (sign-off, func SS, extracted, 870 ps)
+     - 0
+     - +3.7 (func and shift, FF)
+     - not recorded
+     - 0 (router); sign-off drc passes
+     - 54.5%
 
 The throughput figure comes from the bench, not from a layout: 30.39 cycles a product at
 three lanes and 45.01 at two (RTL of 0fb32c1), 45.05 at two after the timing fixes (RTL of
