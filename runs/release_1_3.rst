@@ -326,8 +326,9 @@ then an SRAM read into ``u_arbiter.z2_data[240]`` (+9.6 ps) and a stream output 
   ``clk`` at the pins.
 - Power at TT over the workload: 37.76 mW, of which 11.25 mW standard cells (first whole
   run 11.22, release 1.2 10.01) and 26.51 mW the SRAM estimate; the breakdown is
-  runs/power_1_3.rst. Release 1.2's 10.01 mW scaled by the clock is 10.85 mW; the rest is
-  the clock network, which has 370 more cells (the sliced queues' gates and their branches,
+  runs/power_1_3.rst. Release 1.2's 10.01 mW scaled by the clock is 10.85 mW. Its clock
+  network so scaled is 5.70 mW against 6.29 mW here, more than the whole 0.40 mW over the
+  scaled total, since the clock network has 370 more cells (the sliced queues' gates and their branches,
   the adder and port delay buffers and the slew buffers):
 
   .. list-table:: Standard-cell power at TT by section (mW)
@@ -366,7 +367,7 @@ Pictures
 --------
 
 Made by ``make grade-layout-image``, ``grade-unit-placement`` and ``grade-drop-maps`` on the
-release layout, in the checkout of the release run.
+release layout, in a checkout of commit 7a6ca7f holding the build of the run of 7386311.
 
 .. image:: images/routed_grade.png
    :width: 600
