@@ -9,7 +9,7 @@ diff -ruN a/rtl/control_regs.v b/rtl/control_regs.v
    input  wire [11:0]  s_axil_awaddr,
    input  wire         s_axil_awvalid,
    output wire         s_axil_awready,
-@@ -203,34 +204,126 @@
+@@ -204,34 +205,126 @@
      end
    end
  
@@ -160,7 +160,7 @@ diff -ruN a/rtl/control_regs.v b/rtl/control_regs.v
  
    // Update the interrupt registers and the start requests
    always @(posedge lite_clk) begin
-@@ -251,14 +344,6 @@
+@@ -252,14 +345,6 @@
      end
    end
  
@@ -175,7 +175,7 @@ diff -ruN a/rtl/control_regs.v b/rtl/control_regs.v
    // Select the read value
    wire [9:0] read_word = s_axil_araddr[11:2];
    wire [7:0] read_bit = {read_word[2:0], 5'd0};
-@@ -289,25 +374,29 @@
+@@ -290,25 +375,29 @@
      endcase
    end
  
@@ -216,7 +216,7 @@ diff -ruN a/rtl/control_regs.v b/rtl/control_regs.v
 diff -ruN a/rtl/wolin_fau.v b/rtl/wolin_fau.v
 --- a/rtl/wolin_fau.v
 +++ b/rtl/wolin_fau.v
-@@ -120,6 +120,7 @@
+@@ -123,6 +123,7 @@
    ) u_control (
      .lite_clk       (lite_clock),
      .lite_reset     (lite_reset),

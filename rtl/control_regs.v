@@ -27,6 +27,7 @@ module control_regs #(
   input  wire         core_reset,
   output wire         start_cross,
   output wire         start_fold,
+  output wire         start_requested,
   output wire [255:0] r_value,
   output wire [255:0] u1_value,
   output wire [31:0]  row_base,
@@ -314,6 +315,7 @@ module control_regs #(
   assign irq = irq_line;
   assign start_cross = start_cross_pulse;
   assign start_fold = start_fold_pulse;
+  assign start_requested = (start_request_cross & ~start_ack_cross) | (start_request_fold & ~start_ack_fold);
   assign r_value = r_register;
   assign u1_value = u1_register;
   assign row_base = row_base_register;

@@ -16,7 +16,11 @@ module stream_in #(
 
   input  wire                 cross_busy,
   input  wire                 fold_busy,
-  input  wire                 fold_start,
+  input  wire                 start_requested,
+  input  wire                 cross_taken,
+  input  wire                 fold_taken,
+  output wire                 cross_start,
+  output wire                 fold_start,
 
   output wire                 write_valid,
   input  wire                 write_ready,
@@ -97,8 +101,32 @@ module stream_in #(
     endcase
   end
 
-  // Execute the head beat
-  wire head_go = head_valid & head_open;
+  // Pass a start to the core once no beat taken before its write can still leave the head
+  reg cross_start_held;
+  reg fold_start_held;
+  reg head_after;
+  reg tail_after;
+
+  wire start_wait = head_valid & head_open & ~head_after;
+  wire cross_due = cross_taken | cross_start_held;
+  wire fold_due = fold_taken | fold_start_held;
+  wire start_window = start_requested | cross_due | fold_due;
+
+  assign cross_start = cross_due & ~start_wait;
+  assign fold_start = fold_due & ~start_wait;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      cross_start_held <= 1'b0;
+      fold_start_held <= 1'b0;
+    end else begin
+      cross_start_held <= cross_due & start_wait;
+      fold_start_held <= fold_due & start_wait;
+    end
+  end
+
+  // Execute the head beat, and hold one taken after a start write until its pass has started
+  wire head_go = head_valid & head_open & ~(head_after & start_window);
   wire head_is_write = (head_user == USER_Z1) | (head_user == USER_Z2) | (head_user == USER_CONSTANT) | (head_user == USER_E);
   wire head_is_product = (head_user == USER_W2) | (head_user == USER_T);
   wire head_is_entry = head_user == USER_ENTRY;
@@ -284,6 +312,17 @@ module stream_in #(
     end else begin
       head_valid <= head_next_valid;
       tail_valid <= tail_next_valid;
+    end
+  end
+
+  // Tag the beats taken while a start is on its way to the core
+  always @(posedge clk) begin
+    if (reset) begin
+      head_after <= 1'b0;
+      tail_after <= 1'b0;
+    end else begin
+      head_after <= start_window & (head_load ? (~tail_valid | tail_after) : head_after);
+      tail_after <= start_window & (tail_load | tail_after);
     end
   end
 

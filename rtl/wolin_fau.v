@@ -98,6 +98,9 @@ module wolin_fau #(
   // Control registers
   wire         start_cross;
   wire         start_fold;
+  wire         start_requested;
+  wire         cross_taken;
+  wire         fold_taken;
   wire [255:0] r_value;
   wire [255:0] u1_value;
   wire [31:0]  row_base;
@@ -140,8 +143,9 @@ module wolin_fau #(
     .irq            (irq),
     .clk            (clk),
     .core_reset     (core_reset_state),
-    .start_cross    (start_cross),
-    .start_fold     (start_fold),
+    .start_cross    (cross_taken),
+    .start_fold     (fold_taken),
+    .start_requested (start_requested),
     .r_value        (r_value),
     .u1_value       (u1_value),
     .row_base       (row_base),
@@ -342,6 +346,10 @@ module wolin_fau #(
     .s_axis_tready       (s_axis_tready),
     .cross_busy          (vectors_in_use),
     .fold_busy           (fold_busy),
+    .start_requested     (start_requested),
+    .cross_taken         (cross_taken),
+    .fold_taken          (fold_taken),
+    .cross_start         (start_cross),
     .fold_start          (start_fold),
     .write_valid         (stream_write_valid),
     .write_ready         (stream_write_ready),
