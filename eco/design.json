@@ -69,7 +69,9 @@
       "+test=reset_both",
       "+test=reset_done",
       "+test=registers +test_mode=1",
-      "+test=corners"
+      "+test=corners",
+      "+test=start_edges",
+      "+test=fold_start_reset"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1776,6 +1776,113 @@ module wolin_fau_tb;
     note($sformatf("corners: %0d lane restarts inside the chaining window checked", 2 * chain_groups));
   endtask
 
+  // A stream beat taken on the edge after a start write is sent during the pass, so the next window's
+  // Z1 waits for the walk and a fold counts its first W1 beat
+  task automatic test_start_edges();
+    int slot = 0;
+    longint mark;
+    logic [1:0] response;
+    watchdog_cycles = 150000;
+
+    // Cross-term pass with every entry loaded, and the next window's Z1 from the edge after its start
+    note("start_edges: next window's Z1 taken on the edge after the cross-term start");
+    build_carry_window();
+    mark = push_cross_inputs(SLOT_CARRY);
+    setup_cross(SLOT_CARRY);
+    wait_accepted(mark, "carry window load");
+    lite_tick();
+    mark_watch = stream_accepted + 1;
+    push_beat(case_word(slot, OFFSET_Z1), DEST_Z1, 1'b0, 2);
+    for (int k = 1; k < ELEMENTS; k++)
+      push_beat(case_word(slot, OFFSET_Z1 + k), DEST_Z1, k == ELEMENTS - 1);
+    lite_write_issue(REG_CONTROL, 32'd1, 4'hF);
+    begin_cross(SLOT_CARRY);
+    lite_write_response(response);
+    if (response !== OKAY)
+      fail($sformatf("start_edges: cross-term start answered %0d", response));
+    if (mark_cycle != write_handshake_cycle + 1)
+      fail($sformatf("start_edges: first Z1 beat taken on cycle %0d, not on the edge after the start write (%0d)",
+                     mark_cycle, write_handshake_cycle));
+    mark_watch = -1;
+    wait_pass_end("cross-term pass with the next Z1 behind its start");
+    take_done(IRQ_CROSS, 1'b0, "cross-term done");
+    wait_accepted(stream_pushed, "next window's Z1");
+
+    // Fold whose first W1 beat is taken on the edge after its start
+    note("start_edges: first W1 beat taken on the edge after the fold start");
+    setup_fold(slot);
+    lite_tick();
+    mark_watch = stream_accepted + 1;
+    push_beat(case_word(slot, OFFSET_W1), DEST_Z1, 1'b0, 2);
+    for (int k = 1; k < ELEMENTS; k++)
+      push_beat(case_word(slot, OFFSET_W1 + k), DEST_Z1, k == ELEMENTS - 1);
+    push_vector(slot, OFFSET_E, ROWS, DEST_E);
+    push_vector(slot, OFFSET_W2, ELEMENTS, DEST_W2);
+    push_vector(slot, OFFSET_T, ROWS, DEST_T);
+    lite_write_issue(REG_CONTROL, 32'd2, 4'hF);
+    begin_fold(slot);
+    lite_write_response(response);
+    if (response !== OKAY)
+      fail($sformatf("start_edges: fold start answered %0d", response));
+    if (mark_cycle != write_handshake_cycle + 1)
+      fail($sformatf("start_edges: first W1 beat taken on cycle %0d, not on the edge after the start write (%0d)",
+                     mark_cycle, write_handshake_cycle));
+    mark_watch = -1;
+    wait_pass_end("fold with W1 from the edge after its start");
+    take_done(IRQ_FOLD, 1'b0, "fold done");
+    read_field(REG_UP, case_word(slot, OFFSET_U_PRIME), "start_edges: U_PRIME");
+  endtask
+
+  // Sweep rst_n across the transfer of a fold start. No pass may run after the reset, since the core
+  // either has not taken the start or the reset aborts the pass that it took.
+  task automatic test_fold_start_reset();
+    int slot = 0;
+    longint start;
+    int latency;
+    int lead;
+    logic [1:0] response;
+    watchdog_cycles = 40000;
+    @(posedge lite_clk);
+    start = cycle;
+    write_expect(REG_IRQ_ENABLE, 32'h0, 4'hF, OKAY, "latency probe");
+    latency = int'(write_handshake_cycle - start);
+    lead = 6;
+    for (int offset = -5; offset <= 0; offset++) begin
+      string what = $sformatf("fold_start_reset: rst_n %0d cycles from the fold start write", offset);
+      int effect_edge = offset + CORE_RESET_EDGE;
+      note(what);
+      setup_fold(slot);
+      @(posedge lite_clk);
+      start = cycle;
+      fork
+        begin
+          automatic int delay = lead + latency + offset;
+          repeat (delay) @(posedge clk);
+          @(negedge clk);
+          core_reset_now(4);
+        end
+      join_none
+      repeat (lead) @(posedge clk);
+      lite_write_issue(REG_CONTROL, 32'd2, 4'hF);
+      if (write_handshake_cycle != start + lead + latency)
+        fail($sformatf("CONTROL taken on cycle %0d, not %0d, so the sweep point is not where intended",
+                       write_handshake_cycle, start + lead + latency));
+      lite_write_response(response);
+      if (response === 2'bxx)
+        fail({what, ": no response"});
+      else if (effect_edge < 0 && response !== SLVERR)
+        fail($sformatf("%s: answered %0d with the core already in reset", what, response));
+      else if (effect_edge > 0 && response !== OKAY)
+        fail($sformatf("%s: answered %0d", what, response));
+      repeat (16) @(posedge clk);
+      flush_scoreboard();
+      read_expect(REG_STATUS, 32'h0, 32'h3, OKAY, {what, ", idle after the reset"});
+      repeat (1500) @(posedge clk);
+      read_expect(REG_STATUS, 32'h0, 32'h3, OKAY, {what, ", still idle"});
+      read_expect(REG_IRQ_STATUS, 32'h0, 32'h3, OKAY, {what, ", no done flag"});
+    end
+  endtask
+
   task automatic test_xcheck();
     watchdog_cycles = 5000;
     note("xcheck: idle block after reset");
@@ -1846,6 +1953,8 @@ module wolin_fau_tb;
       "reset_done": test_reset_done();
       "xcheck": test_xcheck();
       "corners": test_corners();
+      "start_edges": test_start_edges();
+      "fold_start_reset": test_fold_start_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
