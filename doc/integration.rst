@@ -164,7 +164,8 @@ AXI4-Lite domain.
 Every ready and valid output of a domain is held low while that domain is in reset.
 ``m_axis_tvalid`` and ``commit_valid`` can therefore fall without a transfer when
 ``rst_n`` takes effect, and the receivers on the stream and on the MSM engine side must
-accept a beat that is withdrawn this way.
+accept a beat that is withdrawn this way. Reset the master of ``s_axis`` with ``rst_n``,
+and restart each vector from its first element after a core reset.
 
 Hold both resets released during scan. The reset synchronizers are not on the chains,
 so their state comes only from the pins, and a reset asserted in a capture cycle would

@@ -218,7 +218,7 @@ element. A beat with ``tlast`` on another element, or the last element without
    * - 3
      - entry chunk
      - 1 to 64
-     - four entries a beat, entry k of the beat in bits [64k+63:64k]; the chunk ends at ``tlast`` or at its 64th beat
+     - four entries a beat, entry k of the beat in bits [64k+63:64k]; the chunk ends at ``tlast`` or at its 64th beat and is taken at one beat every six cycles
    * - 4
      - E
      - 128
@@ -252,7 +252,8 @@ the beats of one vector. When the destination changes, one beat for a closed
 destination can be accepted. It waits at the head of the queue until the destination
 opens, at most one more beat is accepted behind it, and ``s_axis_tready`` then stays
 low. Nothing is written and no product is issued for a beat while its destination is
-closed.
+closed. In a fold pass, ``s_axis_tready`` can be low for one cycle once W1 or E is
+complete.
 
 .. list-table::
    :header-rows: 1
@@ -297,8 +298,9 @@ pass, while its last rows are still being folded into T.
 
 The vectors of a pass therefore cannot be overwritten while the pass reads them, and W1
 and E must be streamed after the fold command. A Z1 beat sent before that command is
-written but does not count toward the pass. An E beat sent before it waits until the
-command and then counts as E[0].
+written but does not count toward the pass. A beat taken on the edge that accepts the
+start write counts as sent before it. An E beat sent before it waits until the command
+and then counts as E[0].
 
 Entries
 ^^^^^^^
@@ -328,7 +330,7 @@ An entry is 64 bits.
      - the entry is the last of its row
    * - [18]
      - valid
-     - 0 marks an unused slot, which is skipped
+     - 0 marks an unused slot, which is skipped, row end included
    * - [63:19]
      -
      - ignored
@@ -337,9 +339,9 @@ A row is the run of entries up to and including one with ``row end`` set. An emp
 is a single entry with matrix 3 and row end set. The walker counts rows from 0 at the
 start of each cross-term pass and stops after row 127. Entries that follow the 128th row
 end in the same chunk are discarded. The entries of one window therefore end on a chunk
-boundary. Chunks fill the two entry buffers alternately, and the walker takes them in
-the same order, so chunks may be loaded before the pass starts (up to two) and during
-it.
+boundary. Chunks fill the two entry buffers alternately, starting with buffer 0 after a
+core reset, and the walker takes them in the same order, so chunks may be loaded before
+the pass starts (up to two) and during it.
 
 A non-unit entry of matrix M and column j adds mont(coef, Z1[j]) to the sum MZ1 and
 mont(coef, Z2[j]) to MZ2 of its row. A unit entry adds Z1[j] and Z2[j]. Coefficients are
@@ -390,8 +392,8 @@ Back-pressure
 Low ``m_axis_tready`` or ``commit_ready`` for any number of cycles loses no result. A
 finished product leaves its lane only when its destination has space, so the lanes
 stall and then the input stream is held. Products of the cross-term pass are issued only
-against space reserved at their destination. The two outputs are independent: T[i] may leave one port many rows
-before the other.
+against space reserved at their destination. T[i] can leave one port up to three rows
+before the other. Both outputs then wait for the slower one.
 
 Passes
 ------
@@ -443,7 +445,7 @@ apply to every writable register, CONTROL and IRQ_STATUS included (bits 7:0 need
      - CONTROL
      - WO
      - 0
-     - bit 0 start_cross, bit 1 start_fold; reads 0
+     - bit 0 start_cross, bit 1 start_fold; reads 0 with OKAY
    * - 0x008
      - STATUS
      - RO
@@ -551,7 +553,7 @@ completes while the logic behind it is in reset.
      - the AXI4-Lite registers, IRQ_STATUS and the SRAM contents
    * - ``lite_rst_n``
      - 4 cycles of ``lite_clk``
-     - every register to its reset value, any AXI4-Lite transfer in progress
+     - every register to its reset value (STATUS still shows a running pass), any AXI4-Lite transfer in progress
      - a running pass, which ends normally and then sets its done flag
 
 The first transfer after a reset is accepted as soon as its ready rises: on the fourth
@@ -575,8 +577,11 @@ A reset that meets a start or done event between the two clocks has these outcom
      - the done flag can be lost
    * - the pass ends while the AXI4-Lite domain is already in reset
      - the done flag is set when that reset ends
-   * - ``lite_rst_n`` takes effect while the done event is on its way from ``clk`` to ``lite_clk``, or later
-     - the done flag is cleared with the other registers
+   * - ``lite_rst_n`` takes effect while the done event is on its way from ``clk`` to ``lite_clk``
+     - the done flag is set when that reset ends
+   * - ``lite_rst_n`` takes effect after the done flag has been set
+     - the flag is cleared with the other registers
 
-A done flag that meets either reset can therefore be lost. Read STATUS to tell whether a
-pass has ended.
+A done flag can therefore be lost only when ``rst_n`` takes effect on the edge of the
+pass's last output beat or later, before the flag has been set, or when ``lite_rst_n``
+takes effect after the flag has been set. Read STATUS to tell whether a pass has ended.
