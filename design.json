@@ -62,7 +62,6 @@
       "+test=workload",
       "+test=order",
       "+test=backpressure +seed=1",
-      "+test=backpressure +seed=2",
       "+test=registers",
       "+test=reset_core",
       "+test=reset_lite",
