@@ -125,8 +125,10 @@ module stream_in #(
     end
   end
 
-  // Execute the head beat, and hold one taken after a start write until its pass has started
-  wire head_go = head_valid & head_open & ~(head_after & start_window);
+  // Execute the head beat, and hold one taken after a start write until its pass has
+  // started. The tag lasts one cycle past the window, which keeps the window's far
+  // sources off the queue's own paths.
+  wire head_go = head_valid & head_open & ~head_after;
   wire head_is_write = (head_user == USER_Z1) | (head_user == USER_Z2) | (head_user == USER_CONSTANT) | (head_user == USER_E);
   wire head_is_product = (head_user == USER_W2) | (head_user == USER_T);
   wire head_is_entry = head_user == USER_ENTRY;
