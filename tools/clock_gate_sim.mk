@@ -19,3 +19,7 @@ modular_adder_sim = poppy sim -f $(1) --top modular_adder_tb --timescale 1ns/1ps
 # Run the Montgomery lane's unit testbench from the file list $(1) into the log $(2)
 montgomery_lane_sim = poppy sim -f $(1) --top montgomery_lane_tb --timescale 1ns/1ps \
   --threads 1 --build-threads 1 > $(2) 2>&1 < /dev/null
+
+# Run the input queue's start edge testbench from the file list $(1) into the log $(2)
+stream_in_start_sim = poppy sim -f $(1) --top stream_in_start_tb --timescale 1ns/1ps \
+  --threads 1 --build-threads 1 > $(2) 2>&1 < /dev/null
