@@ -344,5 +344,6 @@ include eco/tests/control_regs.mk
 include eco/tests/control_regs_formal.mk
 include tests/closure.mk
 include tests/correlation.mk
+include tests/start_queue.mk
 include grade.mk
 include dense.mk
