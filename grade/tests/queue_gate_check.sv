@@ -156,11 +156,12 @@ module queue_gate_check;
   wire commit_push = wolin_fau_tb.dut.u_commit.in_valid & wolin_fau_tb.dut.u_commit.in_ready;
 
   // Beats taken from each queue's head. The input queue's head goes to a buffer write, a
-  // product request or four entry writes, and a reserved beat is dropped there.
+  // product request or four entry writes, and a reserved beat is dropped there unless it
+  // waits for a pass to start.
   wire stream_in_pop = (wolin_fau_tb.dut.u_stream_in.write_valid & wolin_fau_tb.dut.u_stream_in.write_ready)
     | (wolin_fau_tb.dut.u_stream_in.product_valid & wolin_fau_tb.dut.u_stream_in.product_ready)
     | (wolin_fau_tb.dut.u_stream_in.entry_write_valid & wolin_fau_tb.dut.u_stream_in.entry_write_address[1:0] == 2'd3)
-    | (wolin_fau_tb.dut.u_stream_in.head_valid & wolin_fau_tb.dut.u_stream_in.head_user == USER_RESERVED);
+    | (wolin_fau_tb.dut.u_stream_in.head_go & wolin_fau_tb.dut.u_stream_in.head_user == USER_RESERVED);
   wire stream_out_pop = wolin_fau_tb.dut.u_stream_out.m_axis_tvalid & wolin_fau_tb.dut.u_stream_out.m_axis_tready;
   wire commit_pop = wolin_fau_tb.dut.u_commit.commit_valid & wolin_fau_tb.dut.u_commit.commit_ready;
 
