@@ -299,8 +299,11 @@ pass, while its last rows are still being folded into T.
 The vectors of a pass therefore cannot be overwritten while the pass reads them, and W1
 and E must be streamed after the fold command. A Z1 beat sent before that command is
 written but does not count toward the pass. A beat taken on the edge that accepts the
-start write counts as sent before it. An E beat sent before it waits until the command
-and then counts as E[0].
+start write counts as sent before it. The pass starts only once the queued beats sent
+before its command that can be written in the idle state have been written, up to
+eight cycles late, and a beat taken on a later edge waits at the head of the queue until
+the pass has started. An E beat sent before the command waits until the command and
+then counts as E[0].
 
 Entries
 ^^^^^^^

@@ -858,6 +858,16 @@ A pulse is kept whichever ``clk`` phase it falls on, and the handshake works at 
 2:1 ratio of normal operation and at the 1:1 ratio of test mode. STATUS reads busy from
 the accepted start write until the done flag has landed in IRQ_STATUS.
 
+The input queue passes the start pulse on to the passes. A stream beat taken on edge a
+or earlier belongs before the pass, and one taken at a + 1 or later belongs to it. While
+a beat of the first kind can still leave the head of the queue, the queue holds the pulse
+back, so that beat is written, and a Z1 beat not counted as W1, before the pass reads
+the vectors. At most two such beats are queued, and an entry chunk beat takes four
+cycles, so the pulse and the copy of r, u1 and the row base come up to eight cycles
+late. A beat of the second kind waits at the head of the queue until the pass has
+started. A beat that is still queued when the pass starts, behind one that waits for a
+closed destination, is handled as taken during the pass.
+
 Resets
 ^^^^^^
 
