@@ -347,3 +347,4 @@ include tests/correlation.mk
 include tests/start_queue.mk
 include grade.mk
 include dense.mk
+include rebuild.mk

@@ -1,16 +1,16 @@
-# Wolin-FAU sign-off configuration of release 1.2, the ECO on the routed release 1.1 layout
+# Wolin-FAU sign-off configuration of release 1.2.1, release 1.2's function built from synthesis
 
-include = ["signoff/wolin_fau_eco.limits.toml", "signoff/wolin_fau_eco.frozen.toml"]
+include = "signoff/wolin_fau_eco.limits.toml"
 design = "eco/design.json"
 
 # lite_clk is clk divided by two outside the block, with rising edges on every other clk edge
 related_clocks = [["clk", "lite_clk"]]
 
 [files]
-# The netlist synthesized from the changed RTL, and the layout of the ECO's flow variant
-synth = "build/eco/synth/wolin_fau.v"
-def = "build/flow/results/asap7/wolin_fau/patch/6_final.def"
-gds = "build/flow/results/asap7/wolin_fau/patch/6_final.gds"
+# The netlist and the layout of the closing stages, in release 1.2.1's build folder
+synth = "build/rebuild/synth/wolin_fau.v"
+def = "build/rebuild/flow/results/asap7/wolin_fau/close/6_final.def"
+gds = "build/rebuild/flow/results/asap7/wolin_fau/close/6_final.gds"
 
 # Modes, functional first
 [[mode]]
