@@ -28,7 +28,8 @@ GRADE_CHECKS := check-floorplan cell-report test-cell-report scan-shift test-sca
   test-clock-report ir-report test-ir-report closure test-closure test-closure-constant sim test-clock-gates test-clock-gates-mutants \
   test-control-regs test-control-regs-mutant check-control-regs-proof test-control-regs-proof-mutant \
   check-control-regs-lockstep test-control-regs-lockstep-mutant test-modular-adder test-modular-adder-mutant \
-  test-queue-gates test-queue-gates-mutants
+  test-queue-gates test-queue-gates-mutants \
+  test-start-queue test-start-queue-mutants
 
 # The grade's files in place of release 1.2's. Every folder that a check writes moves
 # under build/grade, so that both releases can be checked side by side.

@@ -1,4 +1,4 @@
-# Input queue start edge testbench on the ECO RTL
+# Input queue start edge testbench
 
 START_QUEUE_DIR := build/tests/start_queue
 START_QUEUE_TIMEOUT ?= 300
@@ -52,10 +52,10 @@ endef
 .PHONY: test-start-queue test-start-queue-mutants
 
 test-start-queue: $(ECO_RTL_FILES)
-	@echo "test-start-queue: running the testbench on the ECO RTL"; \
+	@echo "test-start-queue: running the testbench on the RTL in $(ECO_RTL_DIR)"; \
 	$(call start_queue_files,$(ECO_RTL_DIR)/stream_in.v,$(START_QUEUE_DIR)/files.f); \
 	if $(call start_queue_verdict,$(START_QUEUE_DIR)/files.f,$(START_QUEUE_DIR)/eco.log); then \
-	  echo "test-start-queue: the testbench passes on the ECO RTL"; \
+	  echo "test-start-queue: the testbench passes on the RTL in $(ECO_RTL_DIR)"; \
 	else \
 	  echo "test-start-queue: FAIL, see $(START_QUEUE_DIR)/eco.log"; exit 1; \
 	fi
