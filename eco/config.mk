@@ -6,10 +6,19 @@
 include $(dir $(DESIGN_CONFIG))../flow/config.mk
 
 # Clock tree
-# The grade's tree completion, with the port clock balance and the scan chain ends, and
-# no adder clock delays, which the grade needs only at 870 ps
+# The grade's tree completion, with the port clock balance, the scan chain ends and the
+# grade's delays ahead of the modular adders' clock gates. Without the delays, the first
+# layout ended 59 registers under the closing stages' 20 ps setup target, every one in
+# an adder's sum stage, the worst 14.9 ps short at SS from the accumulator's select
+# registers, whose clock came 43 ps after the sum registers' own.
 export POST_CTS_TCL = $(PROJECT_DIR)/grade/flow/cts_finish.tcl
-export ADDER_CLOCK_DELAYS =
+export ADDER_CLOCK_DELAYS = \
+  u_fold.u_adder.u_sum_gate.u_icg {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L} \
+  u_fold.u_adder.u_result_gate.u_icg {BUFx2_ASAP7_75t_L} \
+  u_accumulator.u_adder.u_sum_gate.u_icg {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L} \
+  u_accumulator.u_adder.u_result_gate.u_icg {BUFx2_ASAP7_75t_L} \
+  u_cross_term.u_adder.u_sum_gate.u_icg {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L} \
+  u_cross_term.u_adder.u_result_gate.u_icg {BUFx2_ASAP7_75t_L}
 export PORT_CLOCK_AIM = 20
 export PORT_CLOCK_STEP = 25
 export PORT_CLOCK_DELAY_CELL = BUFx4f_ASAP7_75t_L
