@@ -1,7 +1,7 @@
-# Wolin-FAU sign-off configuration of release 1.2.1, release 1.2's function built from synthesis
+# Wolin-FAU sign-off configuration of release 1.2.1, the 1.06 GHz grade laid out from synthesis
 
 include = "signoff/wolin_fau_eco.limits.toml"
-design = "eco/design.json"
+design = "rebuild/design.json"
 
 # lite_clk is clk divided by two outside the block, with rising edges on every other clk edge
 related_clocks = [["clk", "lite_clk"]]

@@ -7,10 +7,7 @@ include $(dir $(DESIGN_CONFIG))../flow/config.mk
 
 # Clock tree
 # The grade's tree completion, with the port clock balance, the scan chain ends and the
-# grade's delays ahead of the modular adders' clock gates. Without the delays, the first
-# layout ended 59 registers under the closing stages' 20 ps setup target, every one in
-# an adder's sum stage, the worst 14.9 ps short at SS from the accumulator's select
-# registers, whose clock came 43 ps after the sum registers' own.
+# grade's delays ahead of the modular adders' clock gates
 export POST_CTS_TCL = $(PROJECT_DIR)/grade/flow/cts_finish.tcl
 export ADDER_CLOCK_DELAYS = \
   u_fold.u_adder.u_sum_gate.u_icg {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L} \
