@@ -346,6 +346,7 @@ include eco/tests/control_regs_formal.mk
 include tests/closure.mk
 include tests/correlation.mk
 include tests/start_queue.mk
+include tests/lane_prefix.mk
 include grade.mk
 include dense.mk
 include rebuild.mk

@@ -25,7 +25,7 @@ DENSE_CHECKS := check-floorplan test-check-floorplan cell-report test-cell-repor
   clock-report test-clock-report ir-report test-ir-report drop-maps test-drop-maps closure test-closure \
   test-closure-constant sim test-clock-gates test-clock-gates-mutants test-control-regs test-control-regs-mutant \
   check-dense-lockstep test-dense-lockstep-mutant test-unit-benches test-unit-benches-mutants \
-  test-start-queue test-start-queue-mutants
+  test-start-queue test-start-queue-mutants test-lane-prefix test-lane-prefix-mutants
 
 # The derivative's files in place of release 1.2's. Every folder that a check writes
 # moves under build/dense.

@@ -29,7 +29,7 @@ GRADE_CHECKS := check-floorplan cell-report test-cell-report scan-shift test-sca
   test-control-regs test-control-regs-mutant check-control-regs-proof test-control-regs-proof-mutant \
   check-control-regs-lockstep test-control-regs-lockstep-mutant test-modular-adder test-modular-adder-mutant \
   test-queue-gates test-queue-gates-mutants \
-  test-start-queue test-start-queue-mutants
+  test-start-queue test-start-queue-mutants test-lane-prefix test-lane-prefix-mutants
 
 # The grade's files in place of release 1.2's. Every folder that a check writes moves
 # under build/grade, so that both releases can be checked side by side.
