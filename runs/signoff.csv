@@ -18,19 +18,19 @@ wolin_fau,wire_length_um,1.34731e+06
 wolin_fau_1150,bench_busy_end_ns,127795
 wolin_fau_1150,bench_busy_start_ns,902
 wolin_fau_1150,bench_product_cycles,44.8
-wolin_fau_1150,cell_area_um2,12839.9
+wolin_fau_1150,cell_area_um2,12627.8
 wolin_fau_1150,core_area_um2,63160.6
 wolin_fau_1150,die_area_um2,63160.6
 wolin_fau_1150,excepted_endpoints,8
 wolin_fau_1150,exceptions,7
-wolin_fau_1150,hold_slack_ns,0.003744
+wolin_fau_1150,hold_slack_ns,0.003097
 wolin_fau_1150,max_delays_ns,0.87
 wolin_fau_1150,period_ns,0.87
-wolin_fau_1150,power_mw,37.762
-wolin_fau_1150,setup_slack_ns,0.003307
-wolin_fau_1150,synth_cells,60534
-wolin_fau_1150,timed_endpoints,99901
-wolin_fau_1150,wire_length_um,1.40321e+06
+wolin_fau_1150,power_mw,37.7657
+wolin_fau_1150,setup_slack_ns,0.013358
+wolin_fau_1150,synth_cells,60355
+wolin_fau_1150,timed_endpoints,99921
+wolin_fau_1150,wire_length_um,1.30766e+06
 wolin_fau_dense,bench_busy_end_ns,138518
 wolin_fau_dense,bench_busy_start_ns,977
 wolin_fau_dense,bench_product_cycles,44.8
