@@ -5,14 +5,15 @@ SHELL := /bin/bash
 
 DESIGN := wolin_fau
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-# Release 1.2.1 signs off under the configuration of release 1.2's function (rebuild.mk)
+# Release 1.2.1 signs off under the configuration of release 1.2's clocks (bin1060.mk)
 SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
 SIGNOFF_DIR := build/signoff/$(DESIGN)_eco
 
 # Release 1.2's RTL change is a patch that make applies to a copy of the RTL. Release 1.2
 # itself was an ECO on the routed database of release 1.1 (eco.mk, make final), whose
 # stages run at commit 793d6ca; the plain flow targets here build release 1.1's flow on
-# rtl/, and release 1.2.1 lays release 1.2's RTL out anew (make rebuild-X).
+# rtl/, and release 1.2.1 is the grade's layout signed off at release 1.2's clocks
+# (make bin1060-X).
 ECO_DIR := build/eco
 ECO_DESIGN := eco/design.json
 ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
@@ -253,10 +254,10 @@ signoff-function: $(ECO_RTL_FILES)
 # Continuous integration: the function checks of the sign-off command beside synthesis
 # and the flow through placement, then the equivalence proof, the early sign-off run and
 # the floorplan and scan check on the placed design, in parallel. The checks that need
-# the routed layout run in make rebuild-signoff, grade-signoff and dense-signoff.
+# the routed layout run in make bin1060-signoff, grade-signoff and dense-signoff.
 CI_PLACE_STAGE := 3_place
-CI_FLOW_STEPS := macro-views rebuild-synth rebuild-place grade-place dense-macro-views dense-place
-CI_PLACED_STEPS := rebuild-equivalence rebuild-early rebuild-check-floorplan rebuild-test-check-floorplan grade-early dense-early
+CI_FLOW_STEPS := macro-views grade-synth grade-place dense-macro-views dense-place
+CI_PLACED_STEPS := grade-equivalence grade-early bin1060-early grade-check-floorplan grade-test-check-floorplan dense-early
 CI_THREADS ?= 4
 ci:
 	@CI_PLACE_STAGE=$(CI_PLACE_STAGE) CI_FLOW_STEPS="$(CI_FLOW_STEPS)" CI_PLACED_STEPS="$(CI_PLACED_STEPS)" \
@@ -349,4 +350,4 @@ include tests/start_queue.mk
 include tests/lane_prefix.mk
 include grade.mk
 include dense.mk
-include rebuild.mk
+include bin1060.mk

@@ -1,7 +1,7 @@
 # Release 1.2: ECO on the routed database of release 1.1
 #
-# These stages built release 1.2 at commit 793d6ca. Release 1.2.1 is laid out anew
-# (rebuild.mk), and neither its build nor CI runs them.
+# These stages built release 1.2 at commit 793d6ca. Release 1.2.1 is the grade's layout
+# signed off at 1.06 GHz (bin1060.mk), and neither its build nor CI runs them.
 
 ECO_RTL_DIR := $(ECO_DIR)/rtl
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml

@@ -1,16 +1,16 @@
-# Wolin-FAU sign-off configuration of release 1.2.1, the 1.06 GHz grade laid out from synthesis
+# Wolin-FAU sign-off configuration of release 1.2.1, the grade's layout at 1.06 GHz
 
 include = "signoff/wolin_fau_eco.limits.toml"
-design = "rebuild/design.json"
+design = "bin1060/design.json"
 
 # lite_clk is clk divided by two outside the block, with rising edges on every other clk edge
 related_clocks = [["clk", "lite_clk"]]
 
 [files]
-# The netlist and the layout of the closing stages, in release 1.2.1's build folder
-synth = "build/rebuild/synth/wolin_fau.v"
-def = "build/rebuild/flow/results/asap7/wolin_fau/close/6_final.def"
-gds = "build/rebuild/flow/results/asap7/wolin_fau/close/6_final.gds"
+# The grade's netlist and the layout of its closing stages, in the grade's build folder
+synth = "build/grade/synth/wolin_fau.v"
+def = "build/grade/flow/results/asap7/wolin_fau/close/6_final.def"
+gds = "build/grade/flow/results/asap7/wolin_fau/close/6_final.gds"
 
 # Modes, functional first
 [[mode]]

@@ -82,9 +82,9 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "rebuild/config.mk",
+    "config": "grade/config.mk",
     "sdc": [
-      "rebuild/constraints/flow.sdc"
+      "grade/constraints/flow.sdc"
     ]
   },
   "goal": {
