@@ -4,11 +4,15 @@
 LANE_PREFIX_DIR = build/tests/lane_prefix/$(notdir $(ECO_RTL_DIR:/rtl=))
 LANE_PREFIX_TIMEOUT ?= 300
 
-# Write the file list of the lane bench with the lane $(1) into $(2)
+# Patch a copy of the lane's unit testbench with the directed carry runs, and write the
+# file list of that bench with the lane $(1) into $(2)
+LANE_PREFIX_PATCH := tests/lane_prefix/montgomery_lane_tb.patch
 define lane_prefix_files
 mkdir -p $(dir $(2)); \
+cp tb/unit/montgomery_lane_tb.sv $(dir $(2))montgomery_lane_tb.sv; \
+patch -s $(dir $(2))montgomery_lane_tb.sv < $(LANE_PREFIX_PATCH) || exit 1; \
 { echo tb/models/ICGx1_ASAP7_75t_L.v; echo $(ECO_RTL_DIR)/clock_gate.v; \
-  echo $(ECO_RTL_DIR)/word_multiplier.v; echo $(1); echo tb/unit/montgomery_lane_tb.sv; } > $(2)
+  echo $(ECO_RTL_DIR)/word_multiplier.v; echo $(1); echo $(dir $(2))montgomery_lane_tb.sv; } > $(2)
 endef
 
 # Run the bench from the file list $(1) into the log $(2), and pass only on its count of

@@ -15,9 +15,6 @@ module montgomery_lane_tb;
   localparam integer RANDOM_PRODUCTS = 3000;
   localparam integer WATCHDOG_CYCLES = 5000;
 
-  // Largest all-ones operand below q
-  localparam [255:0] ALL_ONES = {2'b00, {254{1'b1}}};
-
   logic                 clk = 1'b0;
   logic                 reset = 1'b1;
   logic                 scan_en = 1'b0;
@@ -352,25 +349,6 @@ module montgomery_lane_tb;
       end
     end
     wait_drained();
-
-    // Carry runs through the accumulate adder
-    // Random words seldom make the adder carry through a long run of propagating bits, so
-    // these products make such runs at every offset. With b = 2^k, words 5 and 6 of row 0
-    // sum to (2^32 - 1) * 2^k plus a carry of 2^k, which ripples from bit k to bit k + 32.
-    // With word 0 of a at 2^k and b = 2^32 - 1, row 0 has m = 2^k, and (2^32 - 1)^2 carries
-    // the carry of m * q1 out of bit 63 from a start that moves up with k. All-ones operands
-    // carry past 2^64 in the low words, and their carries of 2^32 or more ripple a sum of
-    // word 4 from below bit 32 through bit 63.
-    $display("montgomery_lane_tb: carry runs");
-    valid_percent = 100;
-    ready_percent = 100;
-    for (int k = 0; k < 32; k++) begin
-      queue_product(ALL_ONES, 256'd1 << k);
-      queue_product({ALL_ONES[255:32], 32'd1 << k}, 256'hffffffff);
-      queue_product(ALL_ONES, ALL_ONES ^ (256'd1 << k));
-    end
-    wait_drained();
-    $display("montgomery_lane_tb: carry runs done, %0d checked, %0d errors", checked, errors);
 
     if (errors == 0 && checked > RANDOM_PRODUCTS) begin
       $display("montgomery_lane_tb: %0d products checked in %0d cycles", checked, cycle);
