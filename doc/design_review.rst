@@ -423,3 +423,31 @@ equal release 1.2's. Its two remarks follow.
      - low
      - None in the RTL, since the interface does not define a W2 stream of another length and release 1.2 behaves the same up to the one cycle. The specification limits the cycle-for-cycle claim to streams of the interface's lengths and describes the case.
      - a scratch bench of the over-long W2 stream (not in the project); ``make dense-check-dense-lockstep`` covers the interface's streams only
+
+Three more findings came after releases 1.2 and 1.3: two from runs outside the
+testbench's cases, for each of which the testbench took a test, and one from a layout
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row
+     - finding
+     - severity
+     - change
+     - covered by
+   * - 53
+     - A stream beat taken on the edge after an accepted start write leaves the input queue before the passes' busy flags rise, and is handled as if no pass ran. A next window's Z1 beat taken then is written into the vector that the cross-term pass reads, so T is wrong, and a fold's first W1 beat taken then is written but not counted, so the fold never ends.
+     - high
+     - The queue tags each beat taken while a start is on its way to the core and holds it at the head until the pass has started, and it holds the start pulse to the passes while a beat taken on or before the write's edge can still be written (releases 1.2.1 and 1.3.1, the specification's Start and done transfers).
+     - ``test=start_edges``; ``make test-start-queue`` and its four mutants
+   * - 54
+     - The reason given for the surviving mutant of the start request's core-reset term did not hold for the term removed: a fold start then outlives a core reset and starts on its own once the reset ends, and no bench run put a fold start against a core reset.
+     - medium
+     - None in the RTL. The survivor table gives the reason of the mutant that survives, the term stuck at 0.
+     - ``test=fold_start_reset`` (the fold start's term removed), ``test=reset_core`` (the cross-term start's term removed)
+   * - 55
+     - On a layout of the grade's RTL built at 943 ps, the router's repair in the tree stage put an inverter of ``u_fold.u_adder.corrected_low_carry`` where the placed netlist inverted ``u_accumulator.u_adder.direct_low_carry``, so 64 result registers of the accumulator's adder read the wrong carry. Nothing in the flow compares a netlist after the tree stage with the RTL; CI proves the placed netlist only.
+     - high
+     - None in the flow. Release 1.2.1 takes the grade's layout, which passes every check; the fault is open.
+     - sign-off's equiv, rtl and gatesim checks, which failed on that layout and pass on the released one

@@ -8,11 +8,12 @@ north-east corner left empty for the chip's process monitor. Its ports, register
 stream formats and reset behaviour are given in the *Wolin-FAU interface*. This page
 gives what you need to place, clock, power and test the block.
 
-Figures that depend on the layout come from the layout of release 1.2, the ECO on
-release 1.1's routed database, built from a clean checkout of its commit, and the whole
-sign-off run on it (``make signoff``), which passed every check of the sign-off command
-and every project check. What remains open for an integrator is listed at the end
-of this page.
+Releases 1.2.1 and 1.3.1 are one layout, signed off at 943 ps and at 870 ps, and the
+table under The 1.15 GHz grade gives their figures. Other figures that depend on the
+layout come from the layout of release 1.2, the ECO on release 1.1's routed database
+(commit 793d6ca), and its whole sign-off run (``make signoff``). Use the table's figures
+for releases 1.2.1 and 1.3.1. What remains open for an integrator is listed at the end of
+this page.
 
 Views
 -----
@@ -407,19 +408,21 @@ figures for the real memories, you must scale the block's power and drop with th
 The 1.15 GHz grade
 ------------------
 
-Release 1.3 adds a grade of the same slice with ``clk`` at 870 ps (1.15 GHz) and
-``lite_clk`` at 1,740 ps, on the same outline, pins, bumps, keep-out and routing layers, so
-that the same slot takes either grade. Everything on this page holds for it except the
-figures below, which come from the grade's layout and its whole sign-off run (``make
-grade-signoff`` of release 1.3). Its views are built by ``make grade-views`` into
-``build/grade/views/handoff``, in the same form as release 1.2's.
+Release 1.3.1 is the grade of the slice with ``clk`` at 870 ps (1.15 GHz) and ``lite_clk``
+at 1,740 ps, and release 1.2.1 is the same layout at release 1.2's clocks, on the same
+outline, pins, bumps, keep-out and routing layers as release 1.2, so that the same slot
+takes either. Everything on this page holds for them except the figures below, which come
+from that layout and its whole sign-off runs (``make grade-signoff`` and ``make
+bin1060-signoff``). Their views are built by ``make grade-views`` into
+``build/grade/views/handoff`` and by ``make bin1060-views`` into
+``build/bin1060/views/handoff``, in the same form as release 1.2's.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - release 1.2
-     - grade
+     - release 1.2.1
+     - release 1.3.1
    * - ``clk`` period
      - 943 ps
      - 870 ps
@@ -427,26 +430,26 @@ grade-signoff`` of release 1.3). Its views are built by ``make grade-views`` int
      - 1,886 ps
      - 1,740 ps
    * - ``clk`` insertion at SS, min / mean / max
-     - 259.4 / 285.8 / 316.5 ps
-     - 272.7 / 314.3 / 410.7 ps
+     - 278.4 / 322.5 / 415.4 ps
+     - 278.4 / 322.5 / 415.4 ps
    * - ``clk`` insertion at FF, min / mean / max
-     - 146.4 / 163.1 / 184.8 ps
-     - 157.2 / 179.5 / 235.8 ps
-   * - ``lite_clk`` registers' mean after the core's, SS / FF
-     - 17.8 / 21.4 ps
-     - 23.9 / 21.2 ps
+     - 159.6 / 186.8 / 237.9 ps
+     - 159.6 / 186.8 / 237.9 ps
+   * - ``lite_clk`` registers' mean against the core's, SS / FF
+     - 2.4 / 2.4 ps before
+     - 2.4 / 2.4 ps before
    * - ``lite_clk`` at the pins against ``clk``
-     - 22.9 ps before to 22.4 ps after
-     - 50.7 ps before to 24.5 ps after
+     - 28.8 ps before to 30.7 ps after
+     - 28.8 ps before to 30.7 ps after
    * - worst slew of a clock network pin
-     - 85.0 ps at SS (limit 94 ps)
-     - 77.0 ps at SS (limit 87 ps)
+     - 78.3 ps at SS (limit 94 ps)
+     - 78.3 ps at SS (limit 87 ps)
    * - power at TT, standard cells and SRAM estimate
-     - 10.01 + 24.44 mW
-     - 11.25 + 26.51 mW
+     - 10.40 + 24.43 mW
+     - 11.26 + 26.50 mW
    * - drop at 1.25 times the workload's power, VDD / VSS
-     - 12.0 / 13.1 mV
-     - 14.3 / 13.1 mV
+     - 11.0 / 13.3 mV
+     - 12.0 / 14.5 mV
 
 The port budgets keep their external delays in picoseconds (470, 470, 380 and 850 ps; 3 ns
 in shift), so the block's own share of each port path shrinks by 73 ps at ``clk`` and 146

@@ -1440,6 +1440,7 @@ constraints, which still carry the ``clk`` launch on the AXI4-Lite inputs and wo
 the removed buffers back. The figures of the ECO, the cells that it added, removed and
 swapped and the nets that it routed again are in the run record *Release 1.2, the ECO
 on release 1.1*.
+Release 1.2.1 does not use the ECO (see Releases 1.2.1 and 1.3.1).
 
 The 1.15 GHz grade
 ------------------
@@ -1666,6 +1667,68 @@ port registers within 35.1 ps of the mean at SS, 11.25 mW of standard cells at T
 at 1.25 times the workload's power. Setup misses the grade's aim of +10 ps, at the commit
 port's gate enables, which the balance moved later against ``commit_ready``. The run record
 *Release 1.3, the 1.15 GHz grade* gives the figures and what stays open.
+
+Releases 1.2.1 and 1.3.1
+------------------------
+
+Releases 1.2.1 and 1.3.1 mend the start edges of the input stream (see Start and done
+transfers). In releases 1.2 and 1.3 and the levels before them, a beat taken on the edge
+after an accepted start write left the queue before the passes' busy flags rose, so the
+next window's Z1 beat was written into the vector that the cross-term pass was about to
+read, and a fold did not count its first W1 beat and never ended. The mend is in the RTL
+of ``stream_in``, ``control_regs`` and the top, on which every level's patch stands.
+
+Both releases are one layout: the grade's RTL (release 1.2's RTL with grade/rtl.patch),
+laid out from synthesis by the grade's flow at 870 ps. Release 1.3.1 is that layout
+signed off at 870 ps, as the grade. Release 1.2.1 is the same layout signed off at 943 ps
+under release 1.2's sign-off constraints (eco/constraints) and signoff/wolin_fau_eco.toml,
+with the design description bin1060/design.json, which gives the grade's RTL at release
+1.2's clocks. Every target X runs for release 1.2.1 as ``make bin1060-X``, on the grade's
+build, with its own checks' output in build/bin1060. Outline, pins, macros, grid, bumps
+and scan chains are those of release 1.2.
+
+Release 1.2 was an ECO on release 1.1's routed database (see ECO of release 1.2). The mend
+changes release 1.1's RTL too, and release 1.1's flow on the mended RTL ended its
+post-route repair 110.7 ps short of setup at SS by the router's extraction, so the ECO has
+no database to stand on. Laid out anew at 943 ps in release 1.2's RTL with the grade's
+stages, the layout left 59 registers of the modular adders' sum stage under the closing
+stages' 20 ps target, and 84 with the grade's delays ahead of the adders' clock gates,
+the worst 12.9 ps short at SS. These are the carry paths from the select registers that
+the grade's RTL splits into 64-bit quarters and copies, with the function, latency and
+restart interval unchanged. The grade's RTL laid out at 943 ps met its setup target, but
+the router's repair in its tree stage wired one inverter to the wrong adder's carry
+register, which sign-off's equivalence checks caught. The grade's layout of the same RTL
+passes every check, so release 1.2.1 takes it. The ECO's scripts and its frozen table
+stay in the tree for commit 793d6ca, and neither the build nor CI runs them.
+
+The sign-off runs of the layout (run record *Releases 1.2.1 and 1.3.1, the start-edge
+mend*) give these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2.1 (943 ps)
+     - release 1.3.1 (870 ps)
+   * - setup at SS / TT / FF, func
+     - +86.4 / +181.2 / +234.3 ps
+     - +13.4 / +108.2 / +161.3 ps
+   * - shift setup at SS, hold at FF in both modes
+     - +844.4 ps, +3.1 ps
+     - +771.4 ps, +3.1 ps
+   * - port registers from the clk mean, SS (limit)
+     - 38.2 ps (47.15 ps)
+     - 38.2 ps (43.5 ps)
+   * - standard cells at TT over the workload, with the SRAM estimate
+     - 10.40 mW, 34.83 mW
+     - 11.26 mW, 37.77 mW
+   * - drop at 1.25 times the workload's power, VDD / VSS
+     - 11.02 / 13.34 mV
+     - 11.95 / 14.47 mV
+
+The grade now meets its aim of +10 ps at SS. Release 1.2.1's standard cells draw 0.39 mW
+more than release 1.2's (10.01 mW), on 74,289 placed cells (release 1.2 had 71,861) with
+9.2% SLVT (5.9%).
 
 The dense-memory derivative
 ---------------------------
@@ -2109,10 +2172,12 @@ VSS sites lie 50 um away or more.
 RTL freeze and outline
 ^^^^^^^^^^^^^^^^^^^^^^
 
-The derivative's RTL (release 1.2's with dense/rtl.patch as of commit a3e5f0d) is frozen.
-The first full pass calls for no RTL change: its failures are in the clock tree and its
-worst setup paths are the flow's to close. Any later change of the derivative's RTL needs
-a reason from a report, a review or a failing test.
+The derivative's RTL is release 1.2's with dense/rtl.patch, frozen as of commit a3e5f0d
+but for the start-edge mend of the input stream (see Releases 1.2.1 and 1.3.1), which it
+takes from the shared RTL with the same patch. The first full pass calls for no RTL
+change: its failures are in the clock tree and its worst setup paths are the flow's to
+close. Any later change of the derivative's RTL needs a reason from a report, a review or
+a failing test.
 
 The outline is fixed at the first full pass's 272.16 × 181.44 um, a die area of
 49,380.71 um², with the keep-out from (204.12, 120.96) um to the north-east corner. The
@@ -2348,44 +2413,38 @@ Sign-off and the project's own checks
 The sign-off command runs the bench on the RTL, coverage, mutants, and every bench run
 again on the synthesized and the final netlist from random start states. It proves the
 final netlist equal to the synthesized one and to the RTL, checks the clock-domain
-crossings, and closes timing, layout, power, drop, DRC and LVS. Coverage passes. The
-mutant run before ``test=registers`` with ``test_mode=1`` was added caught 25 of 30
-mutants, below the check's 85%, while the control-logic set passed. With the test-mode run
-in place, the mutant check passed in the whole sign-off run on commit 06d894e, with 26 of
-30 and 19 of 20 caught. ``test=corners`` and the wider ``test=reset_core`` sweep were then
-added for the survivors, and the check catches 29 of 30 and 19 of 20, also in the whole
-sign-off runs on commits a041dd3 and 232a1cf, where the modular adders' new clock gates
-added no survivor. The E-bank hazard
-stage of the fold unit, once taken for unreachable with two lanes, is reached through an
-early ``tlast`` on T. Two survivors remain in release 1.1. The mutant check passes with
-them, so they are listed here rather than as open items. On the ECO's RTL of release 1.2
-the check draws anew in ``control_regs``, catches 28 of 30 and 19 of 20, and leaves three
-survivors, the second two in the new logic. The testbench is locked, so each of these
-has an answer in a check of the project's own.
+crossings, and closes timing, layout, power, drop, DRC and LVS. On the grade's RTL,
+which releases 1.2.1 and 1.3.1 share, the bench covers 100% of the lines and 99.4% of the
+branches, and the mutant check catches 27 of 30 mutants and 19 of 20 in the control
+logic. Each survivor is listed below with the reason that no bench run can show it at the
+ports, and the project's own check that fails on it where one can.
 
 .. list-table::
    :header-rows: 1
 
    * - survivor
      - why the bench cannot catch it
-   * - an inverted clock at one accumulator sum's clock gate
-     - the register then loads on the falling edge the same value that it would load on
-       the next rising one, because its inputs are register outputs and nothing reads the
-       sum in between, so no port shows it in zero-delay simulation; it is a half-cycle
-       path that only timing can judge
-   * - the core-reset term of the start request stuck at 0
-     - the request then lasts one ``lite_clk`` cycle, and the start is taken on that same
-       edge whenever the core is out of reset, so a pass starts as before; only an
-       ``rst_n`` pulse of a single ``clk`` cycle, below the 4-cycle minimum, would show a
-       different outcome
-   * - ``held_data[15]`` inverted (release 1.2)
+   * - the core-reset term of the cross-term start request stuck at 0
+     - the request then lasts one ``lite_clk`` cycle. Within that cycle the core takes
+       the start in its first or second ``clk`` cycle, unless it is in reset or sees the
+       AXI4-Lite reset in both, and in that case the design drops the request at the same
+       ``lite_clk`` edge, so the term never decides whether a pass starts and no port
+       shows the mutant. The opposite mutant, the term removed, lets a start outlive a
+       core reset, and ``test=reset_core`` fails on it (``test=fold_start_reset`` for
+       the fold start)
+   * - ``held_data[15]`` inverted
      - the testbench offers write address and data together, so the held data never
        feeds a write; the unit testbench of the control registers holds a data beat
        alone and fails on it (``make test-control-regs-mutant``)
-   * - ``write_word[2]`` stuck at 1 in the U1 byte-gate decodes (release 1.2)
+   * - ``write_word[2]`` stuck at 1 in the U1 byte-gate decodes
      - a write then also opens a gate of another word, whose spurious load the testbench
        overwrites before it reads it back; the clock gate check fails on a gate that a
        write of another word opens (``make test-clock-gates``)
+   * - ``group_propagate[375]`` of a lane's final prefix add stuck at 0
+     - the carry then stops at a run of propagating half-sum bits 32 to 50 that a carry
+       from below bit 32 enters, which the bench's operands never make; the lane's own
+       testbench fails on it, and with its directed carry runs on each of seven such
+       nets (``make test-lane-prefix-mutants``)
 
 The project's own checks cover what the sign-off command does not measure.
 
@@ -2418,7 +2477,11 @@ The project's own checks cover what the sign-off command does not measure.
    * - ``make ir-report``
      - the static drop at 1.25 times the workload's power and its worst location on each rail, from the sign-off ir check
    * - ``make ci``
-     - the function checks beside synthesis and the flow through placement of both grades, then equivalence of the placed netlist, ``make early`` on the placed DEF of each grade and the floorplan and scan check with its test, in about 14 minutes
+     - the function checks of release 1.2.1 beside synthesis and the flow through
+       placement of the grade and the derivative, then equivalence of the grade's placed
+       netlist, the early sign-off runs of releases 1.2.1 and 1.3.1 on the grade's placed
+       DEF and of the derivative on its own, and the grade's floorplan and scan check
+       with its test
    * - ``make test-clock-gates``, ``make test-clock-gates-mutants``
      - that every clock gate of the modular adders and of ``u_control`` pulses only in a
        cycle whose load condition the ports ask for, over five bench runs on the ECO's
@@ -2426,6 +2489,9 @@ The project's own checks cover what the sign-off command does not measure.
    * - ``make test-control-regs``, ``make test-control-regs-mutant``
      - the unit testbench of the control registers on the ECO's RTL, and that it fails on
        held write data with one bit inverted
+   * - ``make test-start-queue``, ``make test-start-queue-mutants``
+     - the input queue alone against the start-edge rule (see Start and done transfers),
+       seven cases, and that the testbench fails on each of four mutants of the rule
    * - ``make test-eco-patch``
      - that the functional patch fails on a new netlist whose register the layout does
        not have
@@ -2447,8 +2513,14 @@ The project's own checks cover what the sign-off command does not measure.
      - the grade's modular adder alone against (a + b) mod q and (a - b) mod q over
        200,000 operations, and that the testbench fails on an adder whose corrected
        quarters never take a carry in
-   * - ``make signoff``
-     - release 1.1's flow to the GDS, the ECO on its routed database, the whole sign-off command on the ECO's layout in both modes, and the project's own checks on that layout with their tests, four at a time
+   * - ``make bin1060-signoff``
+     - the grade's flow from synthesis to the GDS, the whole sign-off command on its
+       layout at 943 ps under ``signoff/wolin_fau_eco.toml`` (release 1.2.1), and the
+       project's own checks on that layout with their tests, four at a time
+   * - ``make signoff`` at commit 793d6ca
+     - release 1.1's flow to the GDS, the ECO on its routed database, the whole sign-off
+       command on the ECO's layout in both modes, and the project's own checks on that
+       layout with their tests, four at a time
    * - ``make grade-signoff``
      - the grade's flow from synthesis to the GDS, the whole sign-off command on its layout
        under ``signoff/wolin_fau_1150.toml``, and the project's own checks on that layout
@@ -2462,8 +2534,10 @@ Where the figures come from
 
 Layout figures are from the release 1.2 layout, the ECO on release 1.1's routed
 database, built from a clean checkout of commit 793d6ca, and the whole sign-off run on
-it (``make signoff``, run record *Release 1.2, the ECO on release 1.1*). That run passed
-every check of the sign-off command and every project check. Release 1.1's and release
+it (``make signoff``, run record *Release 1.2, the ECO on release 1.1*), unless a section
+names release 1.2.1 or the grade. That run passed every check of the sign-off command and
+every project check. The figures of releases 1.2.1 and 1.3.1 are in section Releases
+1.2.1 and 1.3.1 and their run record. Release 1.1's and release
 1.0's figures are in the run records *Release 1.1* and *Release 1.0*.
 
 .. list-table::

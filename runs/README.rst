@@ -219,31 +219,30 @@ fail on T, which shows that run guards the reopening.
 The mutant figures come from the sign-off command's mutant check: 26 of 30, and 19 of 20
 in control logic, in both whole runs on the ECO layout, and 29 of 30 and 19 of 20 once
 ``test=corners`` was added (commit eb69412, section "Bench additions after the runs" of
-the post-route ECO record), and 29 of 30 and 19 of 20 in the whole run on commit a041dd3.
+the post-route ECO record), and 29 of 30 and 19 of 20 in the whole run on commit a041dd3. On the grade's RTL with the
+start-edge mend, which releases 1.2.1 and 1.3.1 share, the check catches 27 of 30 and 19
+of 20 (run record *Releases 1.2.1 and 1.3.1, the start-edge mend*).
 
 The outline is fixed at 307.80 x 205.20 um (*Wolin-FAU specification*, RTL and outline
 freeze). The RTL changed after release 1.0 at commit 8560fd0, and for release 1.2 through
-the ECO's patch, each for a reason from a power breakdown. An RTL change still needs a
+the ECO's patch, each for a reason from a power breakdown, and for releases 1.2.1 and 1.3.1
+by the start-edge mend, for a failing test. An RTL change still needs a
 reason from a sign-off report, a review finding or a failing test.
 
 Make targets
 ------------
 
-The runs above were made with the targets below. ``make signoff`` runs release 1.1's flow
-from a clean build to the GDS, the ECO on it, the whole sign-off command on the ECO's
-layout under ``signoff/wolin_fau_eco.toml`` (about 100 minutes in all at 8 threads) and
-then, four at a time, the project's checks that need the routed layout: the floorplan
-check with its routed layers, the cell and Vt report, the scan shift of the final
-netlist, the clock report, the drop report at 1.25 times the workload's power, the
-closure report by class, the simulator's runs, the clock gate check and the control
-register unit bench on the ECO's RTL, and the check that the frozen table lists exactly
-the cells that the ECO removed. Beside them run the runs that show the cell report, scan
-shift, clock report, drop report, closure report, clock gate check, unit bench,
-functional patch and frozen-table comparison failing on a bad input. ``make
-grade-signoff`` runs the grade's flow from synthesis, its sign-off under
-``signoff/wolin_fau_1150.toml`` and the same checks without the ECO's own three, with the
-control register proof and lockstep run, the modular adder and queue gate checks, their
-mutant runs and ``test-closure-constant`` added.
+The runs above were made with the targets below. ``make grade-signoff`` runs the grade's
+flow from synthesis, its sign-off under ``signoff/wolin_fau_1150.toml`` and then, four at
+a time, the project's checks that need the routed layout: the floorplan check with its
+routed layers, the cell and Vt report, the scan shift of the final netlist, the clock
+report, the drop report at 1.25 times the workload's power, the closure report by class,
+the simulator's runs, the clock gate and queue gate checks, the control register unit
+bench, proof and lockstep run, the modular adder check, the input queue's start-edge
+bench and the lane's prefix-adder bench, each beside a run that shows it failing on a bad
+input. ``make bin1060-signoff`` runs the same on the same layout at 943 ps under
+``signoff/wolin_fau_eco.toml`` (release 1.2.1). ``make signoff`` at commit 793d6ca runs
+release 1.1's flow, release 1.2's ECO on it and that release's sign-off and checks.
 
 .. list-table::
    :header-rows: 1
@@ -292,7 +291,19 @@ mutant runs and ``test-closure-constant`` added.
      - pictures of the drop on each rail, of the placement by unit and of the layout in
        ``build/images``
    * - ``make signoff``
-     - the whole sign-off and the project's own checks
+     - at commit 793d6ca, release 1.2's whole sign-off and the project's own checks
+   * - ``make bin1060-X``
+     - target X for release 1.2.1: the grade's build with release 1.2's sign-off
+       constraints, ``bin1060/design.json`` and ``signoff/wolin_fau_eco.toml``
+       (``bin1060.mk``); for example ``make bin1060-early``, ``bin1060-clock-report``,
+       ``bin1060-views``, ``bin1060-signoff``
+   * - ``make test-start-queue``, ``make test-start-queue-mutants``
+     - the input queue's unit testbench of the start-edge rule on a level's RTL, and the
+       runs that show it failing on four mutants
+   * - ``make test-lane-prefix``, ``make test-lane-prefix-mutants``
+     - the lane's unit testbench with its directed carry runs on a level's RTL, and the
+       runs that show it failing with seven group-propagate nets of the final prefix add
+       held at 0
    * - ``make grade-X``
      - target X for the 1.15 GHz grade, with its RTL, constraints, flow settings, build
        folder ``build/grade`` and sign-off configuration (``grade.mk``); for example

@@ -1,0 +1,232 @@
+Releases 1.2.1 and 1.3.1, the start-edge mend
+=============================================
+
+Releases 1.2.1 and 1.3.1 mend the input stream's start edges. In every earlier level, a
+stream beat taken on the edge after an accepted start write left the input queue in the
+cycle of the core's start pulse, before the passes' busy flags rose, and was handled as
+if no pass ran. The next window's Z1 beat was then written into the vector that the
+cross-term pass read, and a fold's first W1 beat was written without being counted, so
+the fold never ended. The locked testbench's new run ``test=start_edges`` shows both, and
+its run ``test=fold_start_reset`` sweeps ``rst_n`` across a fold start.
+
+This record covers the mend, its tests, the layout runs on the mended RTL, the sign-off of
+both releases and the mutant check. Release 1.2.1 is the 1.06 GHz grade laid out anew in
+the grade's RTL; release 1.3.1 is the 1.15 GHz grade laid out anew.
+
+The mend
+--------
+
+The queue tags each beat taken while a start is on its way to the core, from the
+accepted write to the pulse that reaches the passes, and holds a tagged beat at the head
+until the pass has started. A beat taken on or before the write's edge belongs before the
+pass: while such a beat can still leave the head, the queue holds the pulse back, so the
+beat is written, and a Z1 beat not counted as W1, before the pass reads the vectors (at
+most two beats, up to eight cycles). ``control_regs`` gains one output,
+``start_requested``, and no input, so the locked unit testbench of the control registers
+still connects. Without such beats the passes see the start on the same edge as before,
+and the bench keeps 44.80 cycles a product.
+
+The first form held a tagged beat while the start window was open, with the window's
+sources in the AXI4-Lite control logic. On the grade's first layout on it (commit
+c626585) the input queue's ready register and head gate enables ended 7.3 ps short of
+setup at SS by the router's extraction, 12 ends under the 20 ps target. The hold now reads
+the tag register alone, which lasts one cycle past the window (commit 8deae40), and the
+grade's layout on it ended +12.0 ps after its swaps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - before the mend
+     - after the mend
+   * - ``test=start_edges`` (release 1.2's RTL, Verilator)
+     - wrong T on ``m_axis`` and on the commit port, then the fold's watchdog at 150,000
+       cycles
+     - passes, 40,829 cycles, 2 passes
+   * - ``test=fold_start_reset``
+     - passes
+     - passes
+   * - ``make test-start-queue``, 7 cases
+     - 147 errors in 14,562 checks (cases 1, 2, 3, 4 and 7 fail)
+     - 14,171 checks, 0 errors; each of four mutants fails
+   * - every bench run at every level (12 runs each: release 1.2.1's, the grade's and the
+       derivative's RTL)
+     - 
+     - pass
+
+The sign-off command takes at most twelve bench runs, so the backpressure test keeps only
+its first seed.
+
+Layout runs
+-----------
+
+Each run is at 8 threads in a checkout of its own. Slack is setup at SS in the functional
+mode by the router's extraction after the closing stages' threshold-voltage swaps unless
+named otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL and flow
+     - result
+   * - c626585
+     - first form of the mend; release 1.1's flow and release 1.2's ECO
+     - release 1.1's layout +1.9 ps; after the ECO -11.5 ps, 79 ends under the 34 ps
+       target, all at the ECO's R and U1 byte-gate enables fed from the AXI4-Lite inputs
+   * - c626585
+     - first form; the grade
+     - -7.3 ps at ``u_stream_in.ready`` and the head gate enables, 12 ends under 20 ps
+   * - aad1895
+     - the mend; release 1.1's flow
+     - post-route repair ended at -110.7 ps (TNS -12,630 ps); stopped before the ECO
+   * - aad1895
+     - the mend; the grade (release 1.3.1)
+     - +12.0 ps, 8 ends under 20 ps; signed off at +13.4 ps
+   * - 7fb0e4b
+     - the mend; release 1.2's RTL with the grade's tree, clock slew and closing stages at
+       943 ps
+     - -14.9 ps, 59 ends under 20 ps, all in the modular adders' sum stage
+   * - 91f6e34
+     - the same with the grade's delays ahead of the adders' clock gates
+     - -12.9 ps, 84 ends under 20 ps, all in the adders' sum stage; worst path a 36-level
+       carry of 856 ps from ``u_accumulator.select_sum``, launched 17 ps after the capture
+   * - 03f64e0
+     - the mend; the grade's RTL at 943 ps
+     - +19.2 ps, 1 end under 20 ps; the whole sign-off run failed equiv, rtl and gatesim:
+       64 registers of the accumulator adder's result (bits 64 to 127) read the fold
+       adder's carry (see below), and the power and ir runs, which simulate the final
+       netlist, could not run
+   * - 7fb0e4b
+     - the mend; the derivative
+     - -7.8 ps at ``u_stream_out``'s head gate enable, 15 ends under 20 ps
+
+Release 1.1's flow, on which release 1.2's ECO stood, no longer closes on the mended RTL,
+and the ECO's AXI4-Lite gate enables lost 35 ps against the released layout on its first
+base. Release 1.2's RTL with the grade's stages left the paths for which the grade's RTL
+splits the adders' sum stage into 64-bit quarters and copies the select registers. The
+grade's RTL keeps release 1.2's function, latency and restart interval.
+
+The grade's RTL laid out at 943 ps met its setup target, but its whole sign-off run
+failed the equivalence of the final netlist with the synthesized one: 64 registers of
+``u_accumulator.u_adder.result`` had other next states. Sign-off's equiv check on a DEF
+of each stage passes on the placed database (3_place) and fails from the tree stage's
+first database (4_1_cts) on. There the router's repair had put an inverter,
+``rebuffer24647``, on the output of ``u_fold.u_adder.corrected_low_carry``, and connected
+it where the placed netlist had an inverter of
+``u_accumulator.u_adder.direct_low_carry``, the select of the accumulator's second
+quarter. The inverter and its net carry the repair's own names, which no project script
+uses; the cause in the router is not known. The grade's own layout of the same RTL passes
+every check, so release 1.2.1 is that layout signed off at 943 ps (``make
+bin1060-signoff``). The ECO's scripts and frozen table stay in the tree for commit
+793d6ca and are run by neither the build nor CI.
+
+R121_SIGNOFF_SECTION
+
+Release 1.3.1
+-------------
+
+``make grade-signoff SIGNOFF_OPTIONS=--record`` in the checkout of commit aad1895 whose
+layout the grade's flow had just built from synthesis on the mended RTL, at 8 threads, in
+49 minutes with every project check::
+
+    SIGNOFF PASS wolin_fau_1150: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every project check passed, and each test-* run failed on its bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3
+     - release 1.3.1
+   * - setup at SS / TT / FF, func
+     - +3.3 / +100.9 / +141.6 ps
+     - +13.4 / +108.2 / +161.3 ps
+   * - hold at FF, both modes
+     - +3.7 ps
+     - +3.1 ps
+   * - shift setup at SS
+     - +730.9 ps
+     - +771.4 ps
+   * - port registers from the clk mean, SS / TT / FF
+     - 35.1 / 26.0 / 21.2 ps
+     - 38.2 / 30.8 / 26.6 ps
+   * - clk insertion at SS, min / mean / max
+     - 272.7 / 314.3 / 410.7 ps
+     - 278.4 / 322.5 / 415.4 ps
+   * - lite registers against the clk mean, SS
+     - 23.9 ps after
+     - 2.4 ps before
+   * - worst clock-network slew at SS (limit 87 ps)
+     - 77.0 ps
+     - 78.3 ps
+   * - lite_clk at the pins against clk, both corners
+     - 50.7 ps before to 24.5 ps after
+     - 28.8 ps before to 30.7 ps after
+   * - power at TT, cells + SRAM estimate
+     - 11.25 + 26.51 mW
+     - 11.26 + 26.50 mW
+   * - drop at 1.25 times, VDD / VSS
+     - 14.3 / 13.1 mV
+     - 11.95 / 14.47 mV
+   * - placed cells, SLVT share, utilization
+     - 76,568, 8.1%, 54.5%
+     - 74,289, 9.2%, 54.2%
+
+The grade now meets its aim of +10 ps of setup at SS, which release 1.3 missed by 6.7 ps.
+
+Mutant check
+------------
+
+The sign-off command draws its mutants from the RTL, so each level draws its own set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - caught
+     - survivors
+   * - release 1.2.1 (the grade's RTL)
+     - 27 of 30, 19 of 20 in control logic (the same draw as the grade)
+     - the grade's four
+   * - the grade (release 1.3.1)
+     - 27 of 30, 19 of 20 in control logic
+     - ``held_data[15]`` inverted; ``write_word[2]`` stuck at 1 in the U1 byte-gate
+       decodes; a lane's ``group_propagate[375]`` stuck at 0; the cross-term start
+       request's core-reset term stuck at 0
+   * - release 1.2's RTL with the mend (``make signoff-function``, not a release)
+     - 28 of 30, 19 of 20
+     - ``held_data[15]``, ``write_word[2]``, the cross-term start request's core-reset
+       term stuck at 0
+
+The release 1.2 draw had left the fold start request's core-reset term stuck at 0, with a
+reason that did not hold for the opposite mutant, the term removed. Built by hand in
+Verilator on the mended RTL, that mutant of the fold line fails ``test=fold_start_reset``
+with 19 errors (at ``rst_n`` 3 cycles before the write, STATUS reads busy after the
+reset) and passes ``test=reset_core``; the same mutant of the cross-term line fails
+``test=reset_core`` before and after the mend. The term stuck at 0, built the same way
+on the cross-term line, passes ``test=reset_core``, ``test=fold_start_reset`` and
+``test=reset_both``: the request then lasts one ``lite_clk`` cycle, in which the core
+takes the start unless it is in reset or sees the AXI4-Lite reset in both of its
+``clk`` cycles, and in that case the design drops the request at the same edge. The
+term decides no outcome, and no bench can catch that mutant.
+
+The lane's ``group_propagate[375]`` needs a carry to ripple through half-sum bits 32 to
+50 of a lane's final prefix add, which the block's bench never makes. The lane's own
+testbench failed on it already (422 errors, first in its corner products), and it now
+also drives 96 directed carry runs; ``make test-lane-prefix-mutants`` fails on seven
+group-propagate nets held at 0 (bit 63 of prefix levels 0 to 4, bits 50 and 63 of level
+5). Of the tree's 455 group-propagate nets, 320 change a product when held at 0 and the
+bench fails on each; the other 135 feed only the dropped carry out of bit 64 or nets that
+no carry reaches.
+
+The derivative
+--------------
+
+R_DENSE_SECTION
+
+Open
+----
+
+R_OPEN_SECTION
