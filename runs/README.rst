@@ -209,6 +209,39 @@ over the whole core, marked "whole core".
      - 1,789 tracks over the adjusted capacity, all with free tracks
      - 0 (router); sign-off drc passes
      - 53.1%
+   * - `release 1.2.1 <release_1_2_1.rst>`__, release 1.2's RTL at 943 ps with the grade's stages
+     - 7fb0e4b, 91f6e34 (the start-edge mend)
+     - closing stages
+     - 2
+     - not recorded
+     - -14.9, -12.9 with the adder clock delays (router's extraction, func SS)
+     - not recorded
+     - +5.1 (router's extraction, FF)
+     - not recorded
+     - not recorded
+     - not recorded
+   * - `release 1.2.1 <release_1_2_1.rst>`__, the grade's RTL laid out at 943 ps
+     - 03f64e0
+     - GDS, whole sign-off run (equiv, rtl, gatesim and electrical failed, power and ir could not run; stopped in its routing check)
+     - 2
+     - not recorded
+     - +19.2 (router's extraction, func SS)
+     - not recorded
+     - +5.1 (router's extraction, FF)
+     - not recorded
+     - not recorded
+     - not recorded
+   * - `releases 1.2.1 and 1.3.1 <release_1_2_1.rst>`__, the grade's layout on the mended RTL
+     - aad1895 (the grade's RTL with the start-edge mend)
+     - GDS, whole sign-off runs at 870 ps and at 943 ps, every project check
+     - 2
+     - 74,289
+     - +13.4 at 870 ps, +86.4 at 943 ps (sign-off, func SS, extracted)
+     - 0
+     - +3.1 (func and shift, FF)
+     - not recorded
+     - 0 (router); sign-off drc passes
+     - 54.2%
 
 The throughput figure comes from the bench, not from a layout: 30.39 cycles a product at
 three lanes and 45.01 at two (RTL of 0fb32c1), 45.05 at two after the timing fixes (RTL of

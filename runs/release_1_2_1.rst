@@ -95,8 +95,9 @@ named otherwise.
      - the mend; the grade's RTL at 943 ps
      - +19.2 ps, 1 end under 20 ps; the whole sign-off run failed equiv, rtl and gatesim:
        64 registers of the accumulator adder's result (bits 64 to 127) read the fold
-       adder's carry (see below), and the power and ir runs, which simulate the final
-       netlist, could not run
+       adder's carry (see below), one output port's buffer slewed 326.5 ps against the
+       320 ps limit, the power and ir runs, which simulate the final netlist, could not
+       run, and the run was stopped in its routing check
    * - 7fb0e4b
      - the mend; the derivative
      - -7.8 ps at ``u_stream_out``'s head gate enable, 15 ends under 20 ps

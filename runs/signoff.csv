@@ -50,16 +50,16 @@ wolin_fau_dense,wire_length_um,1.16702e+06
 wolin_fau_eco,bench_busy_end_ns,138518
 wolin_fau_eco,bench_busy_start_ns,977
 wolin_fau_eco,bench_product_cycles,44.8
-wolin_fau_eco,cell_area_um2,12278.7
+wolin_fau_eco,cell_area_um2,12627.8
 wolin_fau_eco,core_area_um2,63160.6
 wolin_fau_eco,die_area_um2,63160.6
 wolin_fau_eco,excepted_endpoints,8
 wolin_fau_eco,exceptions,7
-wolin_fau_eco,hold_slack_ns,0.003312
+wolin_fau_eco,hold_slack_ns,0.003097
 wolin_fau_eco,max_delays_ns,0.943
 wolin_fau_eco,period_ns,0.943
-wolin_fau_eco,power_mw,34.4422
-wolin_fau_eco,setup_slack_ns,0.031007
-wolin_fau_eco,synth_cells,58778
-wolin_fau_eco,timed_endpoints,97495
-wolin_fau_eco,wire_length_um,1.3565e+06
+wolin_fau_eco,power_mw,34.8344
+wolin_fau_eco,setup_slack_ns,0.086358
+wolin_fau_eco,synth_cells,60355
+wolin_fau_eco,timed_endpoints,99921
+wolin_fau_eco,wire_length_um,1.30766e+06
