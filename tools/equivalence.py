@@ -72,14 +72,15 @@ def drop_outputs(source, target, top, ports):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Prove a netlist equal to the RTL of design.json.")
+    parser = argparse.ArgumentParser(description="Prove a netlist equal to the RTL of a design description.")
     parser.add_argument("netlist")
+    parser.add_argument("--design", default="design.json", help="design description whose RTL is the reference")
     parser.add_argument("--stages", default="build/synth/stages", help="inner stages of synthesis, used as hints")
     parser.add_argument("--work", default="build/equivalence")
     args = parser.parse_args()
 
     os.chdir(ROOT)
-    design = json.load(open("design.json"))
+    design = json.load(open(args.design))
     top = design["top"]
     if not os.path.isfile(args.netlist):
         sys.exit(f"equivalence: no netlist at {args.netlist}")

@@ -73,9 +73,11 @@ $(SYNTH_UNITS_DIR)/units.rpt: tools/synth_units.tcl tools/tools.mk $(SYNTH_SDC) 
 	@grep -E '^synthesis by unit:|FLOW-040' $(SYNTH_UNITS_DIR)/synth.log
 	@cat $@
 
-# Equivalence of a netlist with the RTL, by default the last netlist of the flow
+# Equivalence of a netlist with the RTL of a design description, by default the last
+# netlist of the flow against release 1.1's RTL
 NETLIST ?= $(PLACED_NETLIST)
+EQUIVALENCE_DESIGN ?= design.json
 
 equivalence: $(SYNTH_DIR)/$(SYNTH_TOP).v
 	@test -n "$(NETLIST)" || { echo "equivalence: name the netlist, as NETLIST=PATH"; exit 1; }
-	SYNTH_TOOL=$(SYNTH_TOOL) EQUIVALENCE_TOOL=$(EQUIVALENCE_TOOL) python3 tools/equivalence.py $(NETLIST) --stages $(SYNTH_DIR)/stages --work build/equivalence
+	SYNTH_TOOL=$(SYNTH_TOOL) EQUIVALENCE_TOOL=$(EQUIVALENCE_TOOL) python3 tools/equivalence.py $(NETLIST) --design $(EQUIVALENCE_DESIGN) --stages $(SYNTH_DIR)/stages --work build/equivalence
