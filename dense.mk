@@ -39,7 +39,7 @@ DENSE_VARIABLES = \
   FINAL_RESULTS=$(DENSE_FINAL_RESULTS) SIGNOFF_BUILD=close-final \
   SIGNOFF_CONFIG=signoff/$(DENSE).toml SIGNOFF_DIR=build/signoff/$(DENSE) \
   MACRO_VIEWS="$(foreach macro,$(DENSE_MACROS),build/views/$(macro).lib)" \
-  MODE_SDC_DIR=dense/constraints SIM_DESIGN=$(DENSE_DESIGN) SIM_DIR=$(DENSE_DIR)/sim \
+  MODE_SDC_DIR=dense/constraints SIM_DESIGN=$(DENSE_DESIGN) EQUIVALENCE_DESIGN=$(DENSE_DESIGN) SIM_DIR=$(DENSE_DIR)/sim \
   ECO_RTL_DIR=$(DENSE_RTL_DIR) CLOCK_DIR=$(DENSE_DIR)/clocks CLOSURE_DIR=$(DENSE_DIR)/closure \
   SCAN_DIR=$(DENSE_DIR)/scan IMAGE_DIR=$(DENSE_DIR)/images SIGNOFF_ROUTE_DIR=$(DENSE_DIR)/signoff-route \
   CONTROL_REGS_DIR=$(DENSE_DIR)/tests/control_regs SCAN_MACRO_MODELS=dense/models \
