@@ -34,19 +34,19 @@ wolin_fau_1150,wire_length_um,1.30766e+06
 wolin_fau_dense,bench_busy_end_ns,138518
 wolin_fau_dense,bench_busy_start_ns,977
 wolin_fau_dense,bench_product_cycles,44.8
-wolin_fau_dense,cell_area_um2,12199.8
+wolin_fau_dense,cell_area_um2,12367.4
 wolin_fau_dense,core_area_um2,49380.7
 wolin_fau_dense,die_area_um2,49380.7
 wolin_fau_dense,excepted_endpoints,8
 wolin_fau_dense,exceptions,7
-wolin_fau_dense,hold_slack_ns,0.002374
+wolin_fau_dense,hold_slack_ns,0.003505
 wolin_fau_dense,max_delays_ns,0.943
 wolin_fau_dense,period_ns,0.943
-wolin_fau_dense,power_mw,26.1456
-wolin_fau_dense,setup_slack_ns,0.007316
-wolin_fau_dense,synth_cells,58372
-wolin_fau_dense,timed_endpoints,94315
-wolin_fau_dense,wire_length_um,1.16702e+06
+wolin_fau_dense,power_mw,26.3401
+wolin_fau_dense,setup_slack_ns,-0.006883
+wolin_fau_dense,synth_cells,57950
+wolin_fau_dense,timed_endpoints,94335
+wolin_fau_dense,wire_length_um,1.21832e+06
 wolin_fau_eco,bench_busy_end_ns,138518
 wolin_fau_eco,bench_busy_start_ns,977
 wolin_fau_eco,bench_product_cycles,44.8
