@@ -2169,6 +2169,20 @@ mean. The drop on VSS, 16.27 mV, lies above the plan's estimate of 13 to 14 mV a
 the limit, worst at (87.99, 178.20) um in lane 0 near the north edge, where the nearest
 VSS sites lie 50 um away or more.
 
+Second full pass
+^^^^^^^^^^^^^^^^
+
+The second full pass built the derivative on the RTL with the start-edge mend (see
+Releases 1.2.1 and 1.3.1), with the same flow (commit 7fb0e4b, 8 threads, 9 minutes). Its
+sign-off run (run record *Releases 1.2.1 and 1.3.1, the start-edge mend*) passed the
+clocks check's items: the port registers lie within 41.5 ps of the clk mean at SS (32.9
+at TT, 28.0 at FF) and the worst clock pin has 55.8 ps of slew at TT. Setup at SS missed
+by 6.9 ps, on one endpoint, the output stream's head gate enable from ``m_axis_tready``,
+the same path that was the first pass's worst at +7.3 ps; that miss stands in
+signoff/pending. Hold is +3.5 ps at FF, the standard cells draw 9.88 mW at TT on 73,364
+placed cells with 13.9% SLVT, and the drop at 1.25 times is 14.16 mV on VDD and 16.58 mV
+on VSS.
+
 RTL freeze and outline
 ^^^^^^^^^^^^^^^^^^^^^^
 

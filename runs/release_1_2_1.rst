@@ -122,7 +122,58 @@ every check, so release 1.2.1 is that layout signed off at 943 ps (``make
 bin1060-signoff``). The ECO's scripts and frozen table stay in the tree for commit
 793d6ca and are run by neither the build nor CI.
 
-R121_SIGNOFF_SECTION
+Release 1.2.1
+-------------
+
+``make bin1060-signoff SIGNOFF_OPTIONS=--record`` ran in the checkout of the release
+1.3.1 run, on its build. At commit d743735 it failed only the lock check, on the lane's
+unit testbench, a locked file, which had taken the directed carry runs in place (commit
+50af41f); commit 6954478 moved them into a patch of a copy. Pulled to 6954478, with no
+flow input changed, the run took 67 minutes at 8 threads with every project check::
+
+    SIGNOFF PASS wolin_fau_eco: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every project check passed, and each test-* run failed on its bad input. Its figures
+equal those of the run at d743735.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (793d6ca)
+     - release 1.2.1
+   * - setup at SS / TT / FF, func
+     - +31.0 ps at SS
+     - +86.4 / +181.2 / +234.3 ps
+   * - hold at FF, both modes
+     - +3.3 ps
+     - +3.1 ps
+   * - shift setup at SS
+     - +461.0 ps
+     - +844.4 ps
+   * - port registers from the clk mean, SS (limit 47.15 ps)
+     - 51.9 ps
+     - 38.2 ps
+   * - worst clock-network slew at SS (limit 94 ps)
+     - 85.0 ps
+     - 78.3 ps
+   * - lite registers against the clk mean, SS
+     - 17.8 ps after
+     - 2.4 ps before
+   * - power at TT, cells + SRAM estimate
+     - 10.01 + 24.44 mW
+     - 10.40 + 24.43 mW
+   * - drop at 1.25 times, VDD / VSS
+     - 12.0 / 13.1 mV
+     - 11.02 / 13.34 mV
+   * - placed cells, SLVT share, utilization
+     - 71,861, 5.9%, 53.6%
+     - 74,289, 9.2%, 54.2%
+
+Release 1.2.1's standard cells draw 0.39 mW more than release 1.2's, the one figure in
+which it falls behind. The ECO's aim of at most 10.2 mW was release 1.2's and is not met
+here.
+
 
 Release 1.3.1
 -------------
@@ -225,9 +276,39 @@ no carry reaches.
 The derivative
 --------------
 
-R_DENSE_SECTION
+The derivative's RTL takes the mend through the shared RTL, with dense/rtl.patch
+regenerated for the new line numbers only. Its second full pass ran the same flow on the
+mended RTL (commit 7fb0e4b, 8 threads, 8 minutes 44 seconds), and ``make dense-signoff
+SIGNOFF_OPTIONS=--record`` in that checkout pulled to commit 222a240 (no flow input
+changed) gave::
+
+    SIGNOFF FAIL wolin_fau_dense (not signed off): 26 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Slack failed on one endpoint, setup at SS -6.9 ps from ``m_axis_tready`` to the output
+stream's head gate enable, the first pass's worst path (+7.3 ps then). Clocks failed only
+on its five pending rows, under which nothing failed any more: the port registers lay
+within 41.5 ps of the clk mean at SS (84.5 ps on the first pass) and the worst clock pin
+had 55.8 ps of slew at TT (61.3 ps). Commit 88923a8 replaces the five rows with the setup
+miss; the run has not been repeated since. Other figures: hold +3.5 ps at FF, shift
+setup +876.5 ps, 9.88 mW of standard cells at TT (26.34 mW with the SRAM estimate),
+73,364 placed cells with 13.9% SLVT, 53.4% utilization, drop at 1.25 times 14.16 mV on
+VDD and 16.58 mV on VSS, mutants 93% and 90% in control logic. DENSE_CHECKS_LINE
 
 Open
 ----
 
-R_OPEN_SECTION
+- Releases 1.2.1 and 1.3.1 were signed off with ``--record`` runs. ``signoff run
+  --release`` has not been run on them.
+- Release 1.2.1's standard cells draw 10.40 mW at TT against release 1.2's 10.01 mW.
+- The router's repair in the tree stage connected an inverter to the wrong carry register
+  on the layout of the grade's RTL at 943 ps (design review row 55); no flow check before
+  sign-off compares a routed netlist with the RTL, and the cause in the router is not
+  known.
+- Release 1.1's flow on the mended RTL no longer closes, so release 1.2's ECO cannot be
+  rebuilt on today's RTL; it runs at commit 793d6ca.
+- The derivative misses setup at SS by 6.9 ps (signoff/pending), and its sign-off has not
+  been repeated with the new pending rows.
+- The mutant survivor of the cross-term start request's core-reset term stuck at 0 has
+  no test, since no bench can tell it from the design.
+- Hold at FF is +3.1 ps on both releases, against +3.3 ps and +3.7 ps before.
+
