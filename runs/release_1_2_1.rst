@@ -247,6 +247,11 @@ The sign-off command draws its mutants from the RTL, so each level draws its own
      - ``held_data[15]`` inverted; ``write_word[2]`` stuck at 1 in the U1 byte-gate
        decodes; a lane's ``group_propagate[375]`` stuck at 0; the cross-term start
        request's core-reset term stuck at 0
+   * - the derivative
+     - 28 of 30, 18 of 20
+     - ``held_data[15]``, ``write_word[2]``, the cross-term start request's core-reset
+       term stuck at 0, and the T beat's ready prediction in ``stream_in`` (see The
+       derivative)
    * - release 1.2's RTL with the mend (``make signoff-function``, not a release)
      - 28 of 30, 19 of 20
      - ``held_data[15]``, ``write_word[2]``, the cross-term start request's core-reset
@@ -292,7 +297,25 @@ had 55.8 ps of slew at TT (61.3 ps). Commit 88923a8 replaces the five rows with 
 miss; the run has not been repeated since. Other figures: hold +3.5 ps at FF, shift
 setup +876.5 ps, 9.88 mW of standard cells at TT (26.34 mW with the SRAM estimate),
 73,364 placed cells with 13.9% SLVT, 53.4% utilization, drop at 1.25 times 14.16 mV on
-VDD and 16.58 mV on VSS, mutants 93% and 90% in control logic. DENSE_CHECKS_LINE
+VDD and 16.58 mV on VSS, mutants 93% and 90% in control logic.
+
+The derivative's mutant draw leaves four survivors: the grade's ``held_data[15]``,
+``write_word[2]`` and the cross-term start request's core-reset term stuck at 0, and
+in ``stream_in`` the case match of the T beat's ready prediction inverted
+(``USER_T: predicted_open = fold_busy & e_reached[queued_e]``). That mutant predicts T
+open whenever no earlier case matches, so a T beat can enter the queue while T is closed
+and waits at its head, and a reserved beat is predicted open only with E complete; it
+changes when ``s_axis_tready`` rises, not what the block computes. No test of the project
+catches it yet; the same line stands in every level's RTL.
+
+CI
+--
+
+CI on commit 88923a8, in a clean clone with an empty HOME: 12 passed, 0 failed in 566 s.
+The run before it, on commit c5d81ca, failed only the grade's equivalence proof of its
+placed netlist, which read release 1.1's RTL as its reference and ended without an
+answer; commit 13a1e5c gives the proof its level's own design description, and the proof
+of the grade's placed netlist then passed in 37 s.
 
 Open
 ----
@@ -311,4 +334,6 @@ Open
 - The mutant survivor of the cross-term start request's core-reset term stuck at 0 has
   no test, since no bench can tell it from the design.
 - Hold at FF is +3.1 ps on both releases, against +3.3 ps and +3.7 ps before.
+- The derivative's draw leaves the T beat's ready-prediction mutant in ``stream_in`` with
+  no test that catches it.
 
