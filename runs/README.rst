@@ -231,6 +231,17 @@ over the whole core, marked "whole core".
      - not recorded
      - not recorded
      - not recorded
+   * - `release 1.4 <release_1_2_1.rst>`__, the derivative's second full pass, on the mended RTL
+     - 7fb0e4b, signed off at 222a240
+     - GDS, whole sign-off run (slack failed, clocks only on its stale pending rows), every project check
+     - 2
+     - 73,364
+     - -6.9 (sign-off, func SS, extracted)
+     - -6.9
+     - +3.5 (func and shift, FF)
+     - not recorded
+     - 0 (router); sign-off drc passes
+     - 53.4%
    * - `releases 1.2.1 and 1.3.1 <release_1_2_1.rst>`__, the grade's layout on the mended RTL
      - aad1895 (the grade's RTL with the start-edge mend)
      - GDS, whole sign-off runs at 870 ps and at 943 ps, every project check

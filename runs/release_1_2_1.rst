@@ -297,7 +297,12 @@ had 55.8 ps of slew at TT (61.3 ps). Commit 88923a8 replaces the five rows with 
 miss; the run has not been repeated since. Other figures: hold +3.5 ps at FF, shift
 setup +876.5 ps, 9.88 mW of standard cells at TT (26.34 mW with the SRAM estimate),
 73,364 placed cells with 13.9% SLVT, 53.4% utilization, drop at 1.25 times 14.16 mV on
-VDD and 16.58 mV on VSS, mutants 93% and 90% in control logic.
+VDD and 16.58 mV on VSS, mutants 93% and 90% in control logic. Every project check of
+that run passed: the clock report in both modes (worst clock-network slew 85.8 ps at SS,
+lite registers 4.5 ps after the clk mean at SS and 9.7 ps after it at FF), the lockstep
+check against release 1.2's RTL (817,411 cycles, 17,096 products, 10 cross-term and 26
+fold passes, no difference) and its mutant, the unit benches, the start-edge and lane
+prefix benches with their mutants, and each test-* run failed on its bad input.
 
 The derivative's mutant draw leaves four survivors: the grade's ``held_data[15]``,
 ``write_word[2]`` and the cross-term start request's core-reset term stuck at 0, and
