@@ -78,7 +78,7 @@ formed by a read-modify-write of E bank i mod 2. W', E' and finally u' leave on 
 output stream.
 
 The values that a pass uses from ``control_regs`` (r, u1, the row base and the pass
-command) are copied into core registers when the pass starts. A host write to them
+command) are copied into core registers when the core takes the start write. A host write to them
 during the pass is refused, and a reset of the AXI4-Lite domain alone leaves the pass
 intact.
 
@@ -314,8 +314,8 @@ i + 2, which share a bank, keep both updates when their products return on adjac
 cycles.
 
 The fold unit takes a returned product only when the output stream has room for every
-result already in its pipeline. It copies u1 and r at the start of the pass and forms
-u' = u1 + r right after. u' leaves after the last W' and E' beat, and the done event
+result already in its pipeline. It copies u1 and r when the core takes the start write
+and forms u' = u1 + r as soon as the pass starts. u' leaves after the last W' and E' beat, and the done event
 leaves from a register.
 
 Streams and commit
@@ -863,8 +863,10 @@ or earlier belongs before the pass, and one taken at a + 1 or later belongs to i
 a beat of the first kind can still leave the head of the queue, the queue holds the pulse
 back, so that beat is written, and a Z1 beat not counted as W1, before the pass reads
 the vectors. At most two such beats are queued, and an entry chunk beat takes four
-cycles, so the pulse and the copy of r, u1 and the row base come up to eight cycles
-late. A beat of the second kind waits at the head of the queue until the pass has
+cycles, so the pulse comes up to eight cycles late. The cross-term unit, the fold unit
+and the commit port still copy u1, r and the row base on edge a + 2, from the core's own
+start pulse, so a reset of the AXI4-Lite domain that takes effect while the pulse is
+held does not change the values of the pass. A beat of the second kind waits at the head of the queue until the pass has
 started. A beat that is still queued when the pass starts, behind one that waits for a
 closed destination, is handled as taken during the pass.
 

@@ -7,6 +7,7 @@ module commit_port (
   input  wire         scan_en,
 
   input  wire         start,
+  input  wire         start_taken,
   input  wire [31:0]  row_base,
 
   input  wire         in_valid,
@@ -72,11 +73,12 @@ module commit_port (
     end
   end
 
-  // Index is the row base plus the row
+  // Index is the row base plus the row. The base is copied when the core takes the start
+  // write, ahead of a lite reset that can clear ROW_BASE before the pass starts.
   always @(posedge clk) begin
     if (reset)
       commit_index <= 32'd0;
-    else if (start)
+    else if (start_taken)
       commit_index <= row_base;
     else if (pop)
       commit_index <= commit_index + 32'd1;

@@ -8,6 +8,7 @@ module cross_term #(
   input  wire                 scan_en,
 
   input  wire                 start,
+  input  wire                 start_taken,
   input  wire [255:0]         u1_value,
   output reg                  busy,
   output reg                  done,
@@ -78,12 +79,13 @@ module cross_term #(
   wire         adder_valid;
   wire [255:0] adder_result;
 
-  // Copy u1 at the start of the pass
+  // Copy u1 when the core takes the start write. The pass may start up to eight cycles
+  // later, by which time a lite reset can have cleared U1.
   wire u1_clock;
 
   clock_gate u_u1_gate (
     .clk         (clk),
-    .enable      (start),
+    .enable      (start_taken),
     .test_enable (scan_en),
     .gated_clk   (u1_clock)
   );

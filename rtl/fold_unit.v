@@ -6,6 +6,7 @@ module fold_unit (
   input  wire                 scan_en,
 
   input  wire                 start,
+  input  wire                 start_taken,
   input  wire [255:0]         r_value,
   input  wire [255:0]         u1_value,
   output reg                  busy,
@@ -84,20 +85,21 @@ module fold_unit (
   assign read_e = result_e;
   assign read_index = result_index;
 
-  // Copy r, and hold u1 in the product register for u' = u1 + r
+  // Copy r, and hold u1 in the product register for u' = u1 + r. Both are taken when the
+  // core takes the start write, since a lite reset can clear R and U1 before the pass starts.
   wire r_clock;
   wire product_clock;
 
   clock_gate u_r_gate (
     .clk         (clk),
-    .enable      (start),
+    .enable      (start_taken),
     .test_enable (scan_en),
     .gated_clk   (r_clock)
   );
 
   clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (take | start),
+    .enable      (take | start_taken),
     .test_enable (scan_en),
     .gated_clk   (product_clock)
   );
@@ -106,7 +108,7 @@ module fold_unit (
     r <= r_value;
 
   always @(posedge product_clock)
-    product <= start ? u1_value : result_data;
+    product <= start_taken ? u1_value : result_data;
 
   always @(posedge clk) begin
     if (reset) begin

@@ -1831,6 +1831,70 @@ module wolin_fau_tb;
     wait_pass_end("fold with W1 from the edge after its start");
     take_done(IRQ_FOLD, 1'b0, "fold done");
     read_field(REG_UP, case_word(slot, OFFSET_U_PRIME), "start_edges: U_PRIME");
+
+    // A lite reset that takes effect two edges after a start write, while an entry chunk beat taken
+    // on the write's edge is still being written: the pass keeps R, U1 and ROW_BASE from before it
+    slot = 1;
+    held_start_lite_reset(slot, 1'b0);
+    held_start_lite_reset(slot, 1'b1);
+  endtask
+
+  task automatic held_start_lite_reset(input int slot, input logic fold);
+    int first = chunk_start(slot, 0);
+    int length = chunk_length(slot, 0);
+    logic [1:0] response;
+    string what = fold ? "start_edges: lite reset after a fold start behind an entry beat"
+                       : "start_edges: lite reset after a cross-term start behind an entry beat";
+    note(what);
+    if (fold)
+      setup_fold(slot);
+    else
+      setup_cross(slot);
+
+    // The first chunk but its last beat, and for a cross-term pass the vectors after it
+    for (int k = 0; k < length - 1; k++)
+      push_beat(case_word(slot, OFFSET_ENTRIES + first + k), DEST_ENTRY, 1'b0);
+    if (!fold) begin
+      push_vector(slot, OFFSET_Z1, ELEMENTS, DEST_Z1);
+      push_vector(slot, OFFSET_Z2, ELEMENTS, DEST_Z2);
+      push_vector(slot, OFFSET_COEF, 64, DEST_COEF);
+    end
+    wait_accepted(stream_pushed, {what, ", load"});
+    repeat (20) @(posedge clk);
+
+    // The entry beat is taken on the write's edge a, and lite_rst_n falls before a so that the
+    // lite reset takes effect on a + 2
+    lite_tick();
+    mark_watch = stream_accepted + 1;
+    push_beat(case_word(slot, OFFSET_ENTRIES + first + length - 1), DEST_ENTRY, 1'b1, 1);
+    fork
+      begin
+        repeat (2) @(posedge clk);
+        @(negedge clk);
+        lite_reset_now(4);
+      end
+    join_none
+    lite_write_issue(REG_CONTROL, fold ? 32'd2 : 32'd1, 4'hF);
+    if (fold)
+      begin_fold(slot);
+    else
+      begin_cross(slot);
+    lite_write_response(response, 12);
+    idle_lite_master();
+    if (mark_cycle != write_handshake_cycle)
+      fail($sformatf("%s: entry beat taken on cycle %0d, not on the start write's edge %0d, so the case is not set up",
+                     what, mark_cycle, write_handshake_cycle));
+    mark_watch = -1;
+    if (fold)
+      push_fold_inputs(slot);
+    else
+      push_chunks(slot, 1, case_chunks(slot));
+    while (lite_rst_n == 1'b0)
+      @(posedge clk);
+    wait_pass_end(what);
+    take_done(fold ? IRQ_FOLD : IRQ_CROSS, 1'b0, what);
+    if (fold)
+      read_field(REG_UP, case_word(slot, OFFSET_U_PRIME), {what, ", U_PRIME"});
   endtask
 
   // Sweep rst_n across the transfer of a fold start. No pass may run after the reset, since the core
