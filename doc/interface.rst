@@ -306,7 +306,7 @@ start write counts as sent before it. The pass starts only once the queued beats
 before its command that can be written in the idle state have been written, up to
 eight cycles late, and a beat taken on a later edge waits at the head of the queue until
 the pass has started. An E beat sent before the command waits until the command and
-then counts as E[0].
+then counts as E[0], and a beat queued behind it is handled as sent after the command.
 
 Entries
 ^^^^^^^
