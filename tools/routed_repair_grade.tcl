@@ -6,6 +6,8 @@
 # a round for any gain, -more_rounds adds the rounds for near misses, faster layers and
 # late nets, and -rounds 8 allows that many rounds of all kinds.
 
+# The setup margin is ROUTED_SETUP_MARGIN ps where the level sets it, else zero.
+
 # The limit rounds took out two port buffers on the grade's layout, which every switching
 # port must keep, so the port buffers stay marked for this repair. flow/route_eco.tcl
 # defines port_buffers_dont_touch.
@@ -19,5 +21,5 @@ repair_routed_timing \
   -design_args [list -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)] \
   -repair_args [list -skip_buffer_removal] \
   -hold_args [list -hold_missed_only] \
-  -setup_margin 0 \
+  -setup_margin [expr {[info exists ::env(ROUTED_SETUP_MARGIN)] ? $::env(ROUTED_SETUP_MARGIN) : 0}] \
   -hold_margin $::env(HOLD_SLACK_MARGIN)
