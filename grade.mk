@@ -31,6 +31,11 @@ GRADE_CHECKS := check-floorplan cell-report test-cell-report scan-shift test-sca
   test-queue-gates test-queue-gates-mutants \
   test-start-queue test-start-queue-mutants test-lane-prefix test-lane-prefix-mutants
 
+# The post-route ECO's repair aims at the closing stages' setup target. Aimed at zero, it
+# left the ends from the stream ports to the queues' gate enables, whose paths are all SLVT
+# by then, for the threshold-voltage swaps, which cannot move them.
+GRADE_ROUTED_SETUP_MARGIN := 20
+
 # The grade's files in place of release 1.2's. Every folder that a check writes moves
 # under build/grade, so that both releases can be checked side by side.
 GRADE_VARIABLES = \
@@ -46,6 +51,7 @@ GRADE_VARIABLES = \
   SCAN_DIR=$(GRADE_DIR)/scan IMAGE_DIR=$(GRADE_DIR)/images SIGNOFF_ROUTE_DIR=$(GRADE_DIR)/signoff-route \
   VIEWS_DIR=$(GRADE_DIR)/views/handoff VIEWS_SDC_DIR=grade/constraints \
   SIGNOFF_CHECKS="$(GRADE_CHECKS)" ROUTED_REPAIR_TCL=$(GRADE_ROUTED_REPAIR_TCL) \
+  ROUTED_SETUP_MARGIN=$(GRADE_ROUTED_SETUP_MARGIN) \
   ECO_START_ODB=$(GRADE_SLEW_RESULTS)/7_2_clock.odb ECO_START_SDC=$(GRADE_SLEW_RESULTS)/7_2_clock.sdc
 
 .PHONY: grade-rtl

@@ -1,36 +1,28 @@
 # Clock tree completion of the 1.15 GHz grade
 
-# Delay the modular adders' clock gates
-# The adders' operands come from registers on gated branches that leave the tree later
-# than the adders' own gates, so the built tree clocks the sum registers up to 50 ps
-# before the registers that launch into them. Buffers ahead of each adder's gates take
-# that skew back. The sum gates get more delay than the result gates, which keeps the
-# sum-to-result paths and the result's own fan-out within their slack.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set delayed 0
-foreach {gate cells} $::env(ADDER_CLOCK_DELAYS) {
+# Put the named cells ahead of a clock gate's clock pin, in order
+proc delay_gate_clock {gate cells serial label} {
+  set block [ord::get_db_block]
   set inst [$block findInst $gate]
   if {$inst eq "NULL"} {
-    error "adder clock delay: no instance $gate"
+    error "$label clock delay: no instance $gate"
   }
   set clock_iterm [$inst findITerm CLK]
   set driver_net [$clock_iterm getNet]
   if {$driver_net eq "NULL"} {
-    error "adder clock delay: $gate has no clock"
+    error "$label clock delay: $gate has no clock"
   }
-  set before [get_property [get_pins $gate/CLK] arrival_max_rise]
+  set clock_pin [get_pins [string map {\[ \\\[ \] \\\]} $gate]/CLK]
+  set before [get_property $clock_pin arrival_max_rise]
   lassign [$inst getLocation] x y
   set stage 0
   foreach master_name $cells {
     set master [[ord::get_db] findMaster $master_name]
     if {$master eq "NULL"} {
-      error "adder clock delay: no master $master_name"
+      error "$label clock delay: no master $master_name"
     }
     incr stage
-    set name "adder_clock_delay${delayed}_$stage"
+    set name "${label}_clock_delay${serial}_$stage"
     set buffer [odb::dbInst_create $block $master $name]
     set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
@@ -43,11 +35,36 @@ foreach {gate cells} $::env(ADDER_CLOCK_DELAYS) {
     $buffer setSourceType TIMING
     set driver_net $net
   }
-  incr delayed
   estimate_parasitics -placement
-  set after [get_property [get_pins $gate/CLK] arrival_max_rise]
-  puts [format "Adder clock delay: %s behind %d cells, clock pin %.1f ps later" \
-          $gate [llength $cells] [expr {$after - $before}]]
+  set after [get_property $clock_pin arrival_max_rise]
+  puts [format "%s clock delay: %s behind %d cells, clock pin %.1f ps later" \
+          [string totitle $label] $gate [llength $cells] [expr {$after - $before}]]
+}
+
+# Delay the modular adders' clock gates
+# The adders' operands come from registers on gated branches that leave the tree later
+# than the adders' own gates, so the built tree clocks the sum registers up to 50 ps
+# before the registers that launch into them. Buffers ahead of each adder's gates take
+# that skew back. The sum gates get more delay than the result gates, which keeps the
+# sum-to-result paths and the result's own fan-out within their slack.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set serial 0
+foreach {gate cells} $::env(ADDER_CLOCK_DELAYS) {
+  delay_gate_clock $gate $cells $serial adder
+  incr serial
+}
+
+# Delay the input queue's head gates
+# Their enable comes from s_axis_tvalid, whose budget counts from the mean clock arrival,
+# while the tree clocks the gates about 130 ps before it, so those enables were the
+# worst setup ends of the routed layout. One buffer ahead of each gate moves the gate and
+# its head registers about 20 ps later. The head registers capture from s_axis_tdata, so
+# they count toward the port registers' limit against the mean, which sign-off checks.
+set serial 0
+foreach {gate cells} [expr {[info exists ::env(QUEUE_CLOCK_DELAYS)] ? $::env(QUEUE_CLOCK_DELAYS) : ""}] {
+  delay_gate_clock $gate $cells $serial queue
+  incr serial
 }
 
 # Hang the SRAM clocks, match the lite clock and repair as the block does
