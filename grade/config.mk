@@ -20,9 +20,6 @@ export ADDER_CLOCK_DELAYS = \
   u_accumulator.u_adder.u_result_gate.u_icg {BUFx2_ASAP7_75t_L} \
   u_cross_term.u_adder.u_sum_gate.u_icg {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L} \
   u_cross_term.u_adder.u_result_gate.u_icg {BUFx2_ASAP7_75t_L}
-# One buffer ahead of each of the input queue's head gates, whose enables come from
-# s_axis_tvalid (see the hook)
-export QUEUE_CLOCK_DELAYS = $(foreach slice,0 1 2 3 4 5 6 7,u_stream_in.gen_gate_slice[$(slice)].u_head_gate.u_icg BUFx4f_ASAP7_75t_L)
 # Port registers within PORT_CLOCK_AIM ps of the mean clock arrival at the slow corner, on
 # the tree's estimate: sign-off allows 43.5 ps at the routed layout, and on the first layout
 # the early branches' estimate was within 5 ps of sign-off's figure, the adders' delayed

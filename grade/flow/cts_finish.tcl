@@ -55,18 +55,6 @@ foreach {gate cells} $::env(ADDER_CLOCK_DELAYS) {
   incr serial
 }
 
-# Delay the input queue's head gates
-# Their enable comes from s_axis_tvalid, whose budget counts from the mean clock arrival,
-# while the tree clocks the gates about 130 ps before it, so those enables were the
-# worst setup ends of the routed layout. One buffer ahead of each gate moves the gate and
-# its head registers about 20 ps later. The head registers capture from s_axis_tdata, so
-# they count toward the port registers' limit against the mean, which sign-off checks.
-set serial 0
-foreach {gate cells} [expr {[info exists ::env(QUEUE_CLOCK_DELAYS)] ? $::env(QUEUE_CLOCK_DELAYS) : ""}] {
-  delay_gate_clock $gate $cells $serial queue
-  incr serial
-}
-
 # Hang the SRAM clocks, match the lite clock and repair as the block does
 source [file join [file dirname [info script]] .. .. flow cts_finish.tcl]
 
