@@ -21,6 +21,10 @@ export CORE_AREA = 0 0 272.16 181.44
 # Macro placement
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/dense/flow/macro_placement.tcl
 
+# Placement
+# Put back the input port buffers that the setup repair after placement takes out
+export PORT_BUFFERS_AFTER_REPAIR = 1
+
 # Pins
 # South pins keep 10 um from a macro's pin edge: on the first routed layout the
 # control gap began at the constant table's pins, and rst_n beside them left four
