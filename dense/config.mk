@@ -51,3 +51,9 @@ export PORT_CLOCK_UNTIMED_INPUTS = test_mode scan_en rst_n lite_rst_n
 # Timing repair after the tree aims 40 ps above zero, as in the grade, for the setup
 # that routing takes from the tree's estimate
 export SETUP_SLACK_MARGIN = 40
+
+# Routed clock slew
+# Register clock pins held to sign-off's clock-pin limit of 60 ps at the typical corner,
+# measured at the slow corner: with the port buffers put back, three fold registers'
+# clock pins came to 62.1 ps at TT (72.8 ps at SS), below the constraints' 94 ps limit
+export ECO_CLOCK_PIN_SLEW = 60

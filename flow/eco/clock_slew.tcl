@@ -36,21 +36,35 @@ proc clock_pin_slew {pin} {
   return $largest
 }
 
-# Return {pin slew} of every clock network pin over the target, worst first, and keep
-# the worst pin of the network with its slew in ::clock_slew_worst
-proc clock_slew_violations {target} {
+# Return {pin slew target limit} of every clock network pin over its target, worst
+# first, and keep the worst pin of the network with its slew in ::clock_slew_worst.
+# Clock pins of registers and macros are held to the clock-pin target where one is set.
+proc clock_slew_violations {} {
   set violations {}
   set ::clock_slew_worst {"" 0.0}
+  set ::clock_slew_sink_worst {"" 0.0}
   foreach pin [get_pins -hierarchical *] {
     if {![sta::is_clock $pin]} {
       continue
     }
+    set name [get_full_name $pin]
     set slew [clock_pin_slew $pin]
     if {$slew > [lindex $::clock_slew_worst 1]} {
-      set ::clock_slew_worst [list [get_full_name $pin] $slew]
+      set ::clock_slew_worst [list $name $slew]
+    }
+    set target $::target
+    set limit $::limit
+    if {[dict exists $::clock_sinks $name]} {
+      if {$slew > [lindex $::clock_slew_sink_worst 1]} {
+        set ::clock_slew_sink_worst [list $name $slew]
+      }
+      if {$::sink_limit ne "" && $::sink_limit < $limit} {
+        set target $::sink_target
+        set limit $::sink_limit
+      }
     }
     if {$slew > $target} {
-      lappend violations [list [get_full_name $pin] $slew]
+      lappend violations [list $name $slew $target $limit]
     }
   }
   return [lsort -real -decreasing -index 1 $violations]
@@ -135,14 +149,39 @@ if {$limit eq ""} {
 # this extraction and sign-off's (4.7% at the worst clock pin of release 1.1)
 set target [expr {$limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
 
+# Sign-off limits the slew at the clock pins of registers at the typical corner, which
+# the flow does not time. Where ECO_CLOCK_PIN_SLEW sets that limit, the clock pins of
+# registers and macros are held to it at the slow corner, whose slew is the higher,
+# with the same margin.
+set sink_limit ""
+set sink_target ""
+if {[info exists ::env(ECO_CLOCK_PIN_SLEW)] && $::env(ECO_CLOCK_PIN_SLEW) ne ""} {
+  set sink_limit $::env(ECO_CLOCK_PIN_SLEW)
+  if {![string is double -strict $sink_limit] || $sink_limit <= 0} {
+    clock_slew_error "ECO_CLOCK_PIN_SLEW is not a positive number of ps: $sink_limit"
+  }
+  set sink_target [expr {$sink_limit * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+}
+set clock_sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set clock_sinks [get_full_name $pin] 1
+}
+if {[dict size $clock_sinks] == 0} {
+  clock_slew_error "the design has no register clock pins"
+}
+
 # Time the layout as it stands
 clock_slew_extract
 set latency_before [clock_slew_latency]
 set slacks_before [clock_slew_slacks]
-set violations [clock_slew_violations $target]
+set violations [clock_slew_violations]
 set worst_before $::clock_slew_worst
 puts [format "ECO clock slew: limit %.1f ps, target %.1f ps, %d clock pins over the target, worst %.1f ps at %s" \
         $limit $target [llength $violations] [lindex $worst_before 1] [lindex $worst_before 0]]
+if {$sink_limit ne ""} {
+  puts [format "ECO clock slew: register and macro clock pins limit %.1f ps, target %.1f ps, worst %.1f ps at %s" \
+          $sink_limit $sink_target [lindex $::clock_slew_sink_worst 1] [lindex $::clock_slew_sink_worst 0]]
+}
 
 # Route on the flow's layers
 if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
@@ -167,8 +206,9 @@ set group_reach 50.0
 set rounds 4
 set added {}
 for {set round 1} {$round <= $rounds && [llength $violations] > 0} {incr round} {
-  set threshold [expr {$round == 1 ? $limit : $target}]
-  set chosen [lmap entry $violations {expr {[lindex $entry 1] > $threshold ? $entry : [continue]}}]
+  set chosen [lmap entry $violations {
+    expr {[lindex $entry 1] > [lindex $entry [expr {$round == 1 ? 3 : 2}]] ? $entry : [continue]}
+  }]
   if {[llength $chosen] == 0} {
     set chosen $violations
   }
@@ -283,7 +323,7 @@ for {set round 1} {$round <= $rounds && [llength $violations] > 0} {incr round} 
   file delete $drc_report
 
   clock_slew_extract
-  set violations [clock_slew_violations $target]
+  set violations [clock_slew_violations]
   puts [format "ECO clock slew round %d: %d buffers added, %d clock pins over the target, worst %.1f ps at %s" \
           $round [llength $new_cells] [llength $violations] [lindex $::clock_slew_worst 1] [lindex $::clock_slew_worst 0]]
 }
@@ -359,6 +399,10 @@ dict for {corner sides} $slacks_before {
 }
 puts [format "ECO clock slew: %d buffers added, worst clock slew %.1f ps before, %.1f ps after at %s" \
         [llength $added] [lindex $worst_before 1] [lindex $::clock_slew_worst 1] [lindex $::clock_slew_worst 0]]
+puts [format "ECO clock slew: worst register or macro clock pin %.1f ps at %s" \
+        [lindex $::clock_slew_sink_worst 1] [lindex $::clock_slew_sink_worst 0]]
 if {[llength $violations] > 0} {
-  clock_slew_error "[llength $violations] clock pins are still over $target ps, the worst [lindex $violations 0]"
+  lassign [lindex $violations 0] name slew target
+  clock_slew_error [format "%d clock pins are still over their target, the worst %s at %.1f ps over %.1f ps" \
+                      [llength $violations] $name $slew $target]
 }
