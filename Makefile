@@ -5,14 +5,14 @@ SHELL := /bin/bash
 
 DESIGN := wolin_fau
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-# Release 1.2.1 signs off under the configuration of release 1.2's clocks (bin1060.mk)
+# Release 1.2.2 signs off under the configuration of release 1.2's clocks (bin1060.mk)
 SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
 SIGNOFF_DIR := build/signoff/$(DESIGN)_eco
 
 # Release 1.2's RTL change is a patch that make applies to a copy of the RTL. Release 1.2
 # itself was an ECO on the routed database of release 1.1 (eco.mk, make final), whose
 # stages run at commit 793d6ca; the plain flow targets here build release 1.1's flow on
-# rtl/, and release 1.2.1 is the grade's layout signed off at release 1.2's clocks
+# rtl/, and release 1.2.2 is the grade's layout signed off at release 1.2's clocks
 # (make bin1060-X).
 ECO_DIR := build/eco
 ECO_DESIGN := eco/design.json

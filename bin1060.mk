@@ -1,6 +1,6 @@
-# Release 1.2.1: the 1.15 GHz grade's layout signed off at 1.06 GHz (clk at 943 ps at SS)
+# Release 1.2.2: the 1.15 GHz grade's layout signed off at 1.06 GHz (clk at 943 ps at SS)
 #
-# Release 1.2.1 is the layout of release 1.3.1, built by the grade's flow (make
+# Release 1.2.2 is the layout of release 1.3.2, built by the grade's flow (make
 # grade-close-final), signed off at release 1.2's clocks with release 1.2's sign-off
 # constraints (eco/constraints), the design description bin1060/design.json (the grade's
 # RTL at 943 ps) and the sign-off configuration signoff/wolin_fau_eco.toml.
@@ -12,7 +12,7 @@
 BIN1060_DIR := build/bin1060
 BIN1060_DESIGN := bin1060/design.json
 
-# The grade's build, with release 1.2.1's sign-off constraints, configuration and checks
+# The grade's build, with release 1.2.2's sign-off constraints, configuration and checks
 BIN1060_VARIABLES = $(GRADE_VARIABLES) \
   SIGNOFF_CONFIG=signoff/$(DESIGN)_eco.toml SIGNOFF_DIR=build/signoff/$(DESIGN)_eco \
   MODE_SDC_DIR=eco/constraints VIEWS_SDC_DIR=eco/constraints \
@@ -21,7 +21,7 @@ BIN1060_VARIABLES = $(GRADE_VARIABLES) \
   IMAGE_DIR=$(BIN1060_DIR)/images SIGNOFF_ROUTE_DIR=$(BIN1060_DIR)/signoff-route \
   VIEWS_DIR=$(BIN1060_DIR)/views/handoff
 
-# The sign-off command's function checks read release 1.2.1's design description
+# The sign-off command's function checks read release 1.2.2's design description
 signoff-function: $(GRADE_RTL_FILES)
 
 bin1060-%: $(GRADE_RTL_FILES)

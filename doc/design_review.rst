@@ -424,9 +424,9 @@ equal release 1.2's. Its two remarks follow.
      - None in the RTL, since the interface does not define a W2 stream of another length and release 1.2 behaves the same up to the one cycle. The specification limits the cycle-for-cycle claim to streams of the interface's lengths and describes the case.
      - a scratch bench of the over-long W2 stream (not in the project); ``make dense-check-dense-lockstep`` covers the interface's streams only
 
-Three more findings came after releases 1.2 and 1.3: two from runs outside the
-testbench's cases, for each of which the testbench took a test, and one from a layout
-run.
+Six more findings came after releases 1.2 and 1.3: three from runs outside the
+testbench's cases, for each of which the testbench took a test, and three from layout
+runs.
 
 .. list-table::
    :header-rows: 1
@@ -449,5 +449,20 @@ run.
    * - 55
      - On a layout of the grade's RTL built at 943 ps, the router's repair in the tree stage put an inverter of ``u_fold.u_adder.corrected_low_carry`` where the placed netlist inverted ``u_accumulator.u_adder.direct_low_carry``, so 64 result registers of the accumulator's adder read the wrong carry. Nothing in the flow compares a netlist after the tree stage with the RTL; CI proves the placed netlist only.
      - high
-     - None in the flow. Release 1.2.1 takes the grade's layout, which passes every check; the fault is open.
+     - None in the flow. Releases 1.2.2 and 1.3.2 take a layout that passes every check; the fault is open, and row 57 is the same fault on another layout.
      - sign-off's equiv, rtl and gatesim checks, which failed on that layout and pass on the released one
+   * - 56
+     - A lite reset that takes effect two edges after a start write, while the input queue holds the start pulse back for a beat taken on the write's edge, clears R, U1 and ROW_BASE before the passes copy them, so the pass runs with u1 = 0, r = 0 and commit indices without the row base (releases 1.2.1 and 1.3.1).
+     - high
+     - The cross-term unit, the fold unit and the commit port copy u1, r and the row base from the core's own start pulse, on edge a + 2, and start on the held pulse (releases 1.2.2 and 1.3.2, the specification's Start and done transfers).
+     - ``test=start_edges``, its last two cases
+   * - 57
+     - On the grade's layout with one buffer ahead of each of the input queue's head gates, the router's repair in the tree stage changed the cones of ``u_stream_in.head_data[29]`` and ``[50]``; the tree stage's netlist is not equivalent to the RTL.
+     - high
+     - None in the flow. The buffers were taken out again and the released layout passes every check; no flow step compares a netlist after the tree stage with the RTL.
+     - sign-off's equiv check, which failed on that layout
+   * - 58
+     - Sign-off limits the slew at register clock pins to 60 ps at TT, but the routed clock slew stage held only the constraints' 94 ps tree limit at SS, so the derivative's fourth full pass left three fold registers' clock pins at 62.1 ps at TT.
+     - medium
+     - The stage holds the clock pins of registers and macros to the limit set by ``ECO_CLOCK_PIN_SLEW`` at SS, with the ECO's slew margin; the derivative sets 60 ps. The grade leaves it unset, and its worst clock pin is 40.1 ps at TT.
+     - sign-off's clocks check, which failed on the fourth full pass and passes on the fifth

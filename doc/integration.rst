@@ -8,11 +8,13 @@ north-east corner left empty for the chip's process monitor. Its ports, register
 stream formats and reset behaviour are given in the *Wolin-FAU interface*. This page
 gives what you need to place, clock, power and test the block.
 
-Releases 1.2.1 and 1.3.1 are one layout, signed off at 943 ps and at 870 ps, and the
+Releases 1.2.2 and 1.3.2 are one layout, signed off at 943 ps and at 870 ps, and the
 table under The 1.15 GHz grade gives their figures. Other figures that depend on the
 layout come from the layout of release 1.2, the ECO on release 1.1's routed database
 (commit 793d6ca), and its whole sign-off run (``make signoff``). Use the table's figures
-for releases 1.2.1 and 1.3.1. What remains open for an integrator is listed at the end of
+for releases 1.2.2 and 1.3.2. Releases 1.2.1 and 1.3.1 lose R, U1 and ROW_BASE when a
+lite reset takes effect while the input queue holds a start back (*Wolin-FAU interface*,
+Resets); do not use them. What remains open for an integrator is listed at the end of
 this page.
 
 Views
@@ -408,8 +410,8 @@ figures for the real memories, you must scale the block's power and drop with th
 The 1.15 GHz grade
 ------------------
 
-Release 1.3.1 is the grade of the slice with ``clk`` at 870 ps (1.15 GHz) and ``lite_clk``
-at 1,740 ps, and release 1.2.1 is the same layout at release 1.2's clocks, on the same
+Release 1.3.2 is the grade of the slice with ``clk`` at 870 ps (1.15 GHz) and ``lite_clk``
+at 1,740 ps, and release 1.2.2 is the same layout at release 1.2's clocks, on the same
 outline, pins, bumps, keep-out and routing layers as release 1.2, so that the same slot
 takes either. Everything on this page holds for them except the figures below, which come
 from that layout and its whole sign-off runs (``make grade-signoff`` and ``make
@@ -421,8 +423,8 @@ bin1060-signoff``). Their views are built by ``make grade-views`` into
    :header-rows: 1
 
    * - item
-     - release 1.2.1
-     - release 1.3.1
+     - release 1.2.2
+     - release 1.3.2
    * - ``clk`` period
      - 943 ps
      - 870 ps
@@ -430,26 +432,26 @@ bin1060-signoff``). Their views are built by ``make grade-views`` into
      - 1,886 ps
      - 1,740 ps
    * - ``clk`` insertion at SS, min / mean / max
-     - 278.4 / 322.5 / 415.4 ps
-     - 278.4 / 322.5 / 415.4 ps
+     - 282.9 / 315.2 / 362.5 ps
+     - 282.9 / 315.2 / 362.5 ps
    * - ``clk`` insertion at FF, min / mean / max
-     - 159.6 / 186.8 / 237.9 ps
-     - 159.6 / 186.8 / 237.9 ps
+     - 161.6 / 179.9 / 207.5 ps
+     - 161.6 / 179.9 / 207.5 ps
    * - ``lite_clk`` registers' mean against the core's, SS / FF
-     - 2.4 / 2.4 ps before
-     - 2.4 / 2.4 ps before
+     - 8.3 / 10.0 ps after
+     - 8.3 / 10.0 ps after
    * - ``lite_clk`` at the pins against ``clk``
-     - 28.8 ps before to 30.7 ps after
-     - 28.8 ps before to 30.7 ps after
+     - 42.8 ps before to 23.0 ps after
+     - 42.8 ps before to 23.0 ps after
    * - worst slew of a clock network pin
-     - 78.3 ps at SS (limit 94 ps)
-     - 78.3 ps at SS (limit 87 ps)
+     - 71.8 ps at SS (limit 94 ps)
+     - 71.8 ps at SS (limit 87 ps)
    * - power at TT, standard cells and SRAM estimate
-     - 10.40 + 24.43 mW
-     - 11.26 + 26.50 mW
+     - 10.41 + 24.43 mW
+     - 11.27 + 26.51 mW
    * - drop at 1.25 times the workload's power, VDD / VSS
-     - 11.0 / 13.3 mV
-     - 12.0 / 14.5 mV
+     - 11.7 / 13.2 mV
+     - 12.7 / 14.4 mV
 
 The port budgets keep their external delays in picoseconds (470, 470, 380 and 850 ps; 3 ns
 in shift), so the block's own share of each port path shrinks by 73 ps at ``clk`` and 146
@@ -459,15 +461,18 @@ power estimate is 2.17 mW for each 64x256 macro and 1.30 mW for each 256x64 macr
 The dense-memory derivative
 ---------------------------
 
-Release 1.4, not yet signed off, holds Z1 and Z2 each in one fakeram7_256x256 macro on a
-smaller outline of 272.16 × 181.44 um, with the same ports, pin edges and pin order, the
+Release 1.4, signed off but not yet released, holds Z1 and Z2 each in one
+fakeram7_256x256 macro on a smaller outline of 272.16 × 181.44 um, with the same ports, pin edges and pin order, the
 keep-out in the north-east corner (from (204.12, 120.96) um) and the bump pitch. Its bump
 grid is not aligned as release 1.2's: the first site lies at (37.5, 15.72) um from the
 outline's south-west corner, where release 1.2's lies at (25, 25) um, so you must place
 the derivative on the chip's bump grid by that offset. It has 19 sites, 10 VDD and 9 VSS,
 in 5 columns (x = 37.5 to 237.5 um) and 4 rows (y = 15.72 to 165.72 um), with VDD at the
 first site. The outline is fixed at the derivative's RTL freeze (*Wolin-FAU
-specification*, The dense-memory derivative).
+specification*, The dense-memory derivative). Its fifth full pass (commit 5b5aaec) signs
+off at 943 ps with setup +25.5 ps at SS and hold +1.9 ps at FF, and its standard cells
+draw 9.78 mW at TT beside an SRAM estimate of 16.46 mW; the README gives its other
+figures. Use them for planning only until the derivative is released.
 
 Open items
 ----------

@@ -21,8 +21,8 @@ Ports
 All outputs are driven from registers, except the handshake outputs, which are a
 register gated by the synchronized reset of their domain (see Resets).
 
-The periods on this page are those of release 1.2.1 (``clk`` at 943 ps). The 1.15 GHz grade
-(release 1.3.1) has the same ports, registers, protocol and latencies with ``clk`` at 870 ps
+The periods on this page are those of release 1.2.2 (``clk`` at 943 ps). The 1.15 GHz grade
+(release 1.3.2) has the same ports, registers, protocol and latencies with ``clk`` at 870 ps
 and ``lite_clk`` at 1,740 ps: wherever this page gives 943 ps, read 870 ps for the grade
 (*Wolin-FAU integration notes*, The 1.15 GHz grade). This page describes both. Releases 1.2
 and 1.3 and the levels before them differ only in the start edges of the input stream
@@ -242,10 +242,10 @@ element. A beat with ``tlast`` on another element, or the last element without
 In the dense-memory derivative (release 1.4), Z1 or W1 element j is written at address j
 of one macro, ``u_z1``, and Z2 element j at address j of ``u_z2``. A Z1, W1 or Z2 beat
 whose write meets a read of the same macro waits one cycle at the head of the input
-queue, where release 1.2.1 makes it wait only for a read of the same bank. The open and
+queue, where release 1.2.2 makes it wait only for a read of the same bank. The open and
 closed destinations below keep such writes off the vectors that a pass reads, so this
 never happens with streams of the lengths given below, and ``s_axis_tready`` then behaves
-exactly as in release 1.2.1. After a W2 stream longer than 256 beats, a product can return
+exactly as in release 1.2.2. After a W2 stream longer than 256 beats, a product can return
 once the fold pass has ended, and a next window's Z1 beat that meets its W1 read waits one
 cycle in the derivative.
 

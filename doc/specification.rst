@@ -1442,7 +1442,7 @@ constraints, which still carry the ``clk`` launch on the AXI4-Lite inputs and wo
 the removed buffers back. The figures of the ECO, the cells that it added, removed and
 swapped and the nets that it routed again are in the run record *Release 1.2, the ECO
 on release 1.1*.
-Release 1.2.1 does not use the ECO (see Releases 1.2.1 and 1.3.1).
+Release 1.2.2 does not use the ECO (see Releases 1.2.2 and 1.3.2).
 
 The 1.15 GHz grade
 ------------------
@@ -1670,67 +1670,81 @@ at 1.25 times the workload's power. Setup misses the grade's aim of +10 ps, at t
 port's gate enables, which the balance moved later against ``commit_ready``. The run record
 *Release 1.3, the 1.15 GHz grade* gives the figures and what stays open.
 
-Releases 1.2.1 and 1.3.1
+Releases 1.2.2 and 1.3.2
 ------------------------
 
-Releases 1.2.1 and 1.3.1 mend the start edges of the input stream (see Start and done
-transfers). In releases 1.2 and 1.3 and the levels before them, a beat taken on the edge
-after an accepted start write left the queue before the passes' busy flags rose, so the
-next window's Z1 beat was written into the vector that the cross-term pass was about to
-read, and a fold did not count its first W1 beat and never ended. The mend is in the RTL
-of ``stream_in``, ``control_regs`` and the top, on which every level's patch stands.
+Releases 1.2.2 and 1.3.2 carry two mends of the start of a pass (see Start and done
+transfers). The first, made in releases 1.2.1 and 1.3.1, keeps a stream beat taken on the
+edge after an accepted start write from being handled as if no pass ran: in releases 1.2
+and 1.3 the next window's Z1 beat was written into the vector that the cross-term pass
+was about to read, and a fold did not count its first W1 beat and never ended. The input
+queue now holds the start pulse back while an earlier beat is written. The second, new in
+releases 1.2.2 and 1.3.2, makes the passes copy r, u1 and the row base from the core's own
+start pulse: in releases 1.2.1 and 1.3.1 they copied them from the held pulse, so a lite
+reset that took effect during the hold cleared R, U1 and ROW_BASE first. The mends are in
+the RTL of ``stream_in``, ``control_regs``, ``cross_term``, ``fold_unit``, ``commit_port``
+and the top, on which every level's patch stands.
 
 Both releases are one layout: the grade's RTL (release 1.2's RTL with grade/rtl.patch),
-laid out from synthesis by the grade's flow at 870 ps. Release 1.3.1 is that layout
-signed off at 870 ps, as the grade. Release 1.2.1 is the same layout signed off at 943 ps
+laid out from synthesis by the grade's flow at 870 ps. Release 1.3.2 is that layout
+signed off at 870 ps, as the grade. Release 1.2.2 is the same layout signed off at 943 ps
 under release 1.2's sign-off constraints (eco/constraints) and signoff/wolin_fau_eco.toml,
 with the design description bin1060/design.json, which gives the grade's RTL at release
-1.2's clocks. Every target X runs for release 1.2.1 as ``make bin1060-X``, on the grade's
+1.2's clocks. Every target X runs for release 1.2.2 as ``make bin1060-X``, on the grade's
 build, with its own checks' output in build/bin1060. Outline, pins, macros, grid, bumps
 and scan chains are those of release 1.2.
 
-Release 1.2 was an ECO on release 1.1's routed database (see ECO of release 1.2). The mend
-changes release 1.1's RTL too, and release 1.1's flow on the mended RTL ended its
-post-route repair 110.7 ps short of setup at SS by the router's extraction, so the ECO has
-no database to stand on. Laid out anew at 943 ps in release 1.2's RTL with the grade's
-stages, the layout left 59 registers of the modular adders' sum stage under the closing
-stages' 20 ps target, and 84 with the grade's delays ahead of the adders' clock gates,
-the worst 12.9 ps short at SS. These are the carry paths from the select registers that
-the grade's RTL splits into 64-bit quarters and copies, with the function, latency and
-restart interval unchanged. The grade's RTL laid out at 943 ps met its setup target, but
-the router's repair in its tree stage wired one inverter to the wrong adder's carry
-register, which sign-off's equivalence checks caught. The grade's layout of the same RTL
-passes every check, so release 1.2.1 takes it. The ECO's scripts and its frozen table
-stay in the tree for commit 793d6ca, and neither the build nor CI runs them.
+The grade's post-route ECO aims its repair at 20 ps of setup (``GRADE_ROUTED_SETUP_MARGIN``
+in grade.mk), the closing stages' target. Aimed at zero, as before, it left the grade's
+first layout on the mended RTL at +8.2 ps at sign-off, at the gate enables of the output
+stream from ``m_axis_tready`` and of the input queue from ``s_axis_tvalid``, whose paths
+were all SLVT by then, so the swaps could not move them.
 
-The sign-off runs of the layout (run record *Releases 1.2.1 and 1.3.1, the start-edge
-mend*) give these figures:
+Release 1.2 was an ECO on release 1.1's routed database (see ECO of release 1.2). The
+start-edge mend changes release 1.1's RTL too, and release 1.1's flow on the mended RTL
+ended its post-route repair 110.7 ps short of setup at SS by the router's extraction, so
+the ECO has no database to stand on. Laid out anew at 943 ps in release 1.2's RTL with the
+grade's stages, the layout left 59 registers of the modular adders' sum stage under the
+closing stages' 20 ps target, the worst 12.9 ps short at SS with the grade's adder clock
+delays. These are the carry paths from the select registers that the grade's RTL splits
+into 64-bit quarters and copies, with the function, latency and restart interval
+unchanged. The grade's RTL laid out at 943 ps met its setup target, but the router's
+repair in its tree stage wired one inverter to the wrong adder's carry register, which
+sign-off's equivalence checks caught, so release 1.2.2 takes the grade's layout. The
+ECO's scripts and its frozen table stay in the tree for commit 793d6ca, and neither the
+build nor CI runs them.
+
+The sign-off runs of the layout (run record *Releases 1.2.2 and 1.3.2 and the
+derivative's later passes*) give these figures:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 1.2.1 (943 ps)
-     - release 1.3.1 (870 ps)
+     - release 1.2.2 (943 ps)
+     - release 1.3.2 (870 ps)
    * - setup at SS / TT / FF, func
-     - +86.4 / +181.2 / +234.3 ps
-     - +13.4 / +108.2 / +161.3 ps
+     - +85.3 / +182.1 / +234.3 ps
+     - +12.3 / +109.1 / +161.3 ps
    * - shift setup at SS, hold at FF in both modes
-     - +844.4 ps, +3.1 ps
-     - +771.4 ps, +3.1 ps
+     - +740.3 ps, +2.6 ps
+     - +667.3 ps, +2.6 ps
    * - port registers from the clk mean, SS (limit)
-     - 38.2 ps (47.15 ps)
-     - 38.2 ps (43.5 ps)
+     - 23.1 ps (47.15 ps)
+     - 23.1 ps (43.5 ps)
    * - standard cells at TT over the workload, with the SRAM estimate
-     - 10.40 mW, 34.83 mW
-     - 11.26 mW, 37.77 mW
+     - 10.41 mW, 34.84 mW
+     - 11.27 mW, 37.78 mW
    * - drop at 1.25 times the workload's power, VDD / VSS
-     - 11.02 / 13.34 mV
-     - 11.95 / 14.47 mV
+     - 11.70 / 13.23 mV
+     - 12.68 / 14.35 mV
 
-The grade now meets its aim of +10 ps at SS. Release 1.2.1's standard cells draw 0.39 mW
-more than release 1.2's (10.01 mW), on 74,289 placed cells (release 1.2 had 71,861) with
-9.2% SLVT (5.9%).
+The grade meets its aim of +10 ps at SS with +12.3 ps, 1.1 ps below release 1.3.1's +13.4
+ps; its worst
+path runs from ``s_axis_tvalid`` to the enable of one of the input queue's head clock
+gates, whose clock arrives about 130 ps before the clk mean from which the port's budget
+counts. Release 1.2.2's standard cells draw 0.40 mW more than release 1.2's (10.01 mW), on
+74,434 placed cells (release 1.2 had 71,861) with 9.5% SLVT (5.9%).
 
 The dense-memory derivative
 ---------------------------
@@ -2114,9 +2128,9 @@ the clock trees with the SRAM clocks ahead of their drivers and the lite clock m
 the closing stages on the routed database, fill and the GDS. Global route left 1,546 gcell
 edges over their adjusted capacity by 1,789 tracks, every one with free tracks, and the
 detailed router ended with no violation. The sign-off command and every project check ran
-on its layout (run record *Release 1.4, the dense-memory derivative*). Sign-off ends open:
-every check passes but clocks, whose five failing items stand in signoff/pending, and
-every project check passes.
+on its layout (run record *Release 1.4, the dense-memory derivative*). Its sign-off ended open:
+every check passed but clocks, whose five failing items stood in signoff/pending then, and
+every project check passed.
 
 .. list-table::
    :header-rows: 1
@@ -2131,10 +2145,10 @@ every project check passes.
      - +2.4 ps at FF, +11.6 ps at SS
      - +3.3 ps at FF
    * - registers on port paths, within 47.15 ps of the clk mean
-     - 84.5 ps at SS, 66.8 at TT, 56.7 at FF: fails, in signoff/pending
+     - 84.5 ps at SS, 66.8 at TT, 56.7 at FF: failed, then in signoff/pending
      - 51.9 ps
    * - clock-pin slew at TT, at most 60 ps (sign-off)
-     - 61.3 ps at one register: fails, in signoff/pending
+     - 61.3 ps at one register: failed, then in signoff/pending
      - within
    * - clock-network slew at most 94 ps (``make dense-clock-report``)
      - 85.2 ps at SS, both modes pass
@@ -2161,8 +2175,8 @@ every project check passes.
      - 44.80
      - 44.80
 
-Setup misses the derivative's aim of +20 ps at SS, at the output stream's head gate enable
-from ``m_axis_tready``, as release 1.2's worst path did. The port skew comes from the
+On that pass setup missed the derivative's aim of +20 ps at SS, at the output stream's head
+gate enable from ``m_axis_tready``, as release 1.2's worst path did. The port skew came from the
 output stream's head gate: the tree put it beside the clock pins at about (112, 32) um,
 and its gated trunk runs east over the constant table to the head registers beside the
 east edge. That trunk carried 200 ps of slew on the routed layout, and the buffers that
@@ -2171,25 +2185,36 @@ mean. The drop on VSS, 16.27 mV, lies above the plan's estimate of 13 to 14 mV a
 the limit, worst at (87.99, 178.20) um in lane 0 near the north edge, where the nearest
 VSS sites lie 50 um away or more.
 
-Second full pass
-^^^^^^^^^^^^^^^^
+Later full passes
+^^^^^^^^^^^^^^^^^
 
-The second full pass built the derivative on the RTL with the start-edge mend (see
-Releases 1.2.1 and 1.3.1), with the same flow (commit 7fb0e4b, 8 threads, 9 minutes). Its
-sign-off run (run record *Releases 1.2.1 and 1.3.1, the start-edge mend*) passed the
-clocks check's items: the port registers lie within 41.5 ps of the clk mean at SS (32.9
-at TT, 28.0 at FF) and the worst clock pin has 55.8 ps of slew at TT. Setup at SS missed
-by 6.9 ps, on one endpoint, the output stream's head gate enable from ``m_axis_tready``,
-the same path that was the first pass's worst at +7.3 ps; that miss stands in
-signoff/pending. Hold is +3.5 ps at FF, the standard cells draw 9.88 mW at TT on 73,364
-placed cells with 13.9% SLVT, and the drop at 1.25 times is 14.16 mV on VDD and 16.58 mV
-on VSS.
+The second full pass built the derivative on the RTL with the start-edge mend (commit
+7fb0e4b, run record *Releases 1.2.1 and 1.3.1, the start-edge mend*). Its port registers
+lay within 41.5 ps of the clk mean at SS and its worst clock pin had 55.8 ps of slew at
+TT, which the clocks check passes, but setup at SS missed by 6.9 ps at the output
+stream's head gate enable from ``m_axis_tready``, the first pass's worst path at +7.3 ps.
+
+The third and fourth full passes built it on the RTL in which the passes copy R, U1 and
+ROW_BASE when the core takes the start write (run record *Releases 1.2.2 and 1.3.2 and
+the derivative's later passes*), with no other change to the derivative. The third met
+setup at SS with +19.0 ps, but one input port, ``s_axis_tdata[222]``, reached its logic
+with no buffer, because the setup repair after placement had rebuilt the port's cone
+across it. The repair step now puts such buffers back (commit 6d06df2). The fourth full
+pass then failed only the clocks check: three fold registers' clock pins reached 62.1 ps
+at TT against sign-off's 60 ps, because the routed clock slew stage held only the
+constraints' tree limit of 94 ps at SS. That stage now also holds the clock pins of
+registers and macros to 60 ps at SS (``ECO_CLOCK_PIN_SLEW`` in dense/config.mk), which
+bounds them at TT too, since no pin's slew is higher at TT than at SS. The fifth full
+pass (commit 5b5aaec) signs off with setup +25.5 ps at SS, hold +1.9 ps at FF and the
+worst register clock pin at 45.3 ps at TT, and gives the derivative's figures in the
+README.
 
 RTL freeze and outline
 ^^^^^^^^^^^^^^^^^^^^^^
 
 The derivative's RTL is release 1.2's with dense/rtl.patch, frozen as of commit a3e5f0d
-but for the start-edge mend of the input stream (see Releases 1.2.1 and 1.3.1), which it
+but for the start-edge mend of the input stream and the passes' copy of R, U1 and
+ROW_BASE when the core takes the start write (see Releases 1.2.2 and 1.3.2), which it
 takes from the shared RTL with the same patch. The first full pass calls for no RTL
 change: its failures are in the clock tree and its worst setup paths are the flow's to
 close. Any later change of the derivative's RTL needs a reason from a report, a review or
@@ -2430,7 +2455,7 @@ The sign-off command runs the bench on the RTL, coverage, mutants, and every ben
 again on the synthesized and the final netlist from random start states. It proves the
 final netlist equal to the synthesized one and to the RTL, checks the clock-domain
 crossings, and closes timing, layout, power, drop, DRC and LVS. On the grade's RTL,
-which releases 1.2.1 and 1.3.1 share, the bench covers 100% of the lines and 99.4% of the
+which releases 1.2.2 and 1.3.2 share, the bench covers 100% of the lines and 99.4% of the
 branches, and the mutant check catches 27 of 30 mutants and 19 of 20 in the control
 logic. Each survivor is listed below with the reason that no bench run can show it at the
 ports, and the project's own check that fails on it where one can.
@@ -2493,9 +2518,9 @@ The project's own checks cover what the sign-off command does not measure.
    * - ``make ir-report``
      - the static drop at 1.25 times the workload's power and its worst location on each rail, from the sign-off ir check
    * - ``make ci``
-     - the function checks of release 1.2.1 beside synthesis and the flow through
+     - the function checks of release 1.2.2 beside synthesis and the flow through
        placement of the grade and the derivative, then equivalence of the grade's placed
-       netlist, the early sign-off runs of releases 1.2.1 and 1.3.1 on the grade's placed
+       netlist, the early sign-off runs of releases 1.2.2 and 1.3.2 on the grade's placed
        DEF and of the derivative on its own, and the grade's floorplan and scan check
        with its test
    * - ``make test-clock-gates``, ``make test-clock-gates-mutants``
@@ -2531,7 +2556,7 @@ The project's own checks cover what the sign-off command does not measure.
        quarters never take a carry in
    * - ``make bin1060-signoff``
      - the grade's flow from synthesis to the GDS, the whole sign-off command on its
-       layout at 943 ps under ``signoff/wolin_fau_eco.toml`` (release 1.2.1), and the
+       layout at 943 ps under ``signoff/wolin_fau_eco.toml`` (release 1.2.2), and the
        project's own checks on that layout with their tests, four at a time
    * - ``make signoff`` at commit 793d6ca
      - release 1.1's flow to the GDS, the ECO on its routed database, the whole sign-off
@@ -2551,9 +2576,9 @@ Where the figures come from
 Layout figures are from the release 1.2 layout, the ECO on release 1.1's routed
 database, built from a clean checkout of commit 793d6ca, and the whole sign-off run on
 it (``make signoff``, run record *Release 1.2, the ECO on release 1.1*), unless a section
-names release 1.2.1 or the grade. That run passed every check of the sign-off command and
-every project check. The figures of releases 1.2.1 and 1.3.1 are in section Releases
-1.2.1 and 1.3.1 and their run record. Release 1.1's and release
+names release 1.2.2 or the grade. That run passed every check of the sign-off command and
+every project check. The figures of releases 1.2.2 and 1.3.2 are in section Releases
+1.2.2 and 1.3.2 and their run record. Release 1.1's and release
 1.0's figures are in the run records *Release 1.1* and *Release 1.0*.
 
 .. list-table::

@@ -253,6 +253,72 @@ over the whole core, marked "whole core".
      - not recorded
      - 0 (router); sign-off drc passes
      - 54.2%
+   * - `releases 1.2.2 and 1.3.2 <release_1_2_2.rst>`__, the grade's first layout on the RTL with the copy at the core's start
+     - 37b0652
+     - GDS, whole sign-off run at 870 ps, every project check
+     - 2
+     - 74,194
+     - +8.2 (sign-off, func SS, extracted)
+     - 0
+     - +2.6 (func and shift, FF)
+     - not recorded
+     - 0 (router); sign-off drc passes
+     - 54.1%
+   * - `releases 1.2.2 and 1.3.2 <release_1_2_2.rst>`__, clock delays on the input queue's head gates
+     - dd4fc71
+     - GDS, sign-off run stopped after equiv failed
+     - 2
+     - not recorded
+     - +16.6 (sign-off slack check, func SS)
+     - 0
+     - +3.3 (FF)
+     - not recorded
+     - 0 (router)
+     - not recorded
+   * - `releases 1.2.2 and 1.3.2 <release_1_2_2.rst>`__, the layout of both releases
+     - 7d1c12a; a clean build at 5b5aaec gives the same final DEF
+     - GDS, whole sign-off runs at 870 ps and at 943 ps, every project check
+     - 2
+     - 74,434
+     - +12.3 at 870 ps, +85.3 at 943 ps (sign-off, func SS, extracted)
+     - 0
+     - +2.6 at 870 ps, +2.6 at 943 ps (func and shift, FF)
+     - not recorded
+     - 0 (router); sign-off drc passes
+     - 54.2%
+   * - `release 1.4 <release_1_2_2.rst>`__, the derivative's third full pass
+     - 88d6c4b
+     - GDS, whole sign-off run (electrical failed), every project check
+     - 2
+     - 71,123
+     - +19.0 (sign-off, func SS, extracted)
+     - 0
+     - +1.6 (func and shift, FF)
+     - not recorded
+     - 0 (router); sign-off drc passes
+     - 52.9%
+   * - `release 1.4 <release_1_2_2.rst>`__, the derivative's fourth full pass
+     - 6d06df2
+     - GDS, whole sign-off run (clocks failed), every project check
+     - 2
+     - 71,507
+     - +26.2 (sign-off, func SS, extracted)
+     - 0
+     - +1.0 (func and shift, FF)
+     - not recorded
+     - 0 (router); sign-off drc passes
+     - 53.0%
+   * - `release 1.4 <release_1_2_2.rst>`__, the derivative's fifth full pass
+     - 5b5aaec, clean build
+     - GDS, whole sign-off run (SIGNOFF PASS), every project check
+     - 2
+     - 71,488
+     - +25.5 (sign-off, func SS, extracted)
+     - 0
+     - +1.9 (func and shift, FF)
+     - not recorded
+     - 0 (router); sign-off drc passes
+     - 53.0%
 
 The throughput figure comes from the bench, not from a layout: 30.39 cycles a product at
 three lanes and 45.01 at two (RTL of 0fb32c1), 45.05 at two after the timing fixes (RTL of
@@ -265,12 +331,15 @@ in control logic, in both whole runs on the ECO layout, and 29 of 30 and 19 of 2
 ``test=corners`` was added (commit eb69412, section "Bench additions after the runs" of
 the post-route ECO record), and 29 of 30 and 19 of 20 in the whole run on commit a041dd3. On the grade's RTL with the
 start-edge mend, which releases 1.2.1 and 1.3.1 share, the check catches 27 of 30 and 19
-of 20 (run record *Releases 1.2.1 and 1.3.1, the start-edge mend*).
+of 20 (run record *Releases 1.2.1 and 1.3.1, the start-edge mend*), and the same on the
+RTL of releases 1.2.2 and 1.3.2; on the derivative's fifth pass it catches 28 of 30 and 18
+of 20 (run record *Releases 1.2.2 and 1.3.2 and the derivative's later passes*).
 
 The outline is fixed at 307.80 x 205.20 um (*Wolin-FAU specification*, RTL and outline
 freeze). The RTL changed after release 1.0 at commit 8560fd0, and for release 1.2 through
-the ECO's patch, each for a reason from a power breakdown, and for releases 1.2.1 and 1.3.1
-by the start-edge mend, for a failing test. An RTL change still needs a
+the ECO's patch, each for a reason from a power breakdown, for releases 1.2.1 and 1.3.1
+by the start-edge mend and for releases 1.2.2 and 1.3.2 by the copy of R, U1 and ROW_BASE
+when the core takes the start write, each for a failing test. An RTL change still needs a
 reason from a sign-off report, a review finding or a failing test.
 
 Make targets
@@ -285,7 +354,7 @@ the simulator's runs, the clock gate and queue gate checks, the control register
 bench, proof and lockstep run, the modular adder check, the input queue's start-edge
 bench and the lane's prefix-adder bench, each beside a run that shows it failing on a bad
 input. ``make bin1060-signoff`` runs the same on the same layout at 943 ps under
-``signoff/wolin_fau_eco.toml`` (release 1.2.1). ``make signoff`` at commit 793d6ca runs
+``signoff/wolin_fau_eco.toml`` (release 1.2.2). ``make signoff`` at commit 793d6ca runs
 release 1.1's flow, release 1.2's ECO on it and that release's sign-off and checks.
 
 .. list-table::
@@ -337,7 +406,7 @@ release 1.1's flow, release 1.2's ECO on it and that release's sign-off and chec
    * - ``make signoff``
      - at commit 793d6ca, release 1.2's whole sign-off and the project's own checks
    * - ``make bin1060-X``
-     - target X for release 1.2.1: the grade's build with release 1.2's sign-off
+     - target X for release 1.2.2: the grade's build with release 1.2's sign-off
        constraints, ``bin1060/design.json`` and ``signoff/wolin_fau_eco.toml``
        (``bin1060.mk``); for example ``make bin1060-early``, ``bin1060-clock-report``,
        ``bin1060-views``, ``bin1060-signoff``

@@ -1,4 +1,4 @@
-# Wolin-FAU sign-off configuration of release 1.2.1, the grade's layout at 1.06 GHz
+# Wolin-FAU sign-off configuration of release 1.2.2, the grade's layout at 1.06 GHz
 
 include = "signoff/wolin_fau_eco.limits.toml"
 design = "bin1060/design.json"
