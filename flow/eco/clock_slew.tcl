@@ -39,6 +39,8 @@ proc clock_pin_slew {pin} {
 # Return {pin slew target limit} of every clock network pin over its target, worst
 # first, and keep the worst pin of the network with its slew in ::clock_slew_worst.
 # Clock pins of registers and macros are held to the clock-pin target where one is set.
+# Reads the script's limits and targets (target, limit, sink_target, sink_limit) and its
+# register clock pins (clock_sinks), set below before the first call.
 proc clock_slew_violations {} {
   set violations {}
   set ::clock_slew_worst {"" 0.0}
@@ -206,8 +208,9 @@ set group_reach 50.0
 set rounds 4
 set added {}
 for {set round 1} {$round <= $rounds && [llength $violations] > 0} {incr round} {
+  set threshold_index [expr {$round == 1 ? 3 : 2}]
   set chosen [lmap entry $violations {
-    expr {[lindex $entry 1] > [lindex $entry [expr {$round == 1 ? 3 : 2}]] ? $entry : [continue]}
+    expr {[lindex $entry 1] > [lindex $entry $threshold_index] ? $entry : [continue]}
   }]
   if {[llength $chosen] == 0} {
     set chosen $violations
@@ -402,7 +405,7 @@ puts [format "ECO clock slew: %d buffers added, worst clock slew %.1f ps before,
 puts [format "ECO clock slew: worst register or macro clock pin %.1f ps at %s" \
         [lindex $::clock_slew_sink_worst 1] [lindex $::clock_slew_sink_worst 0]]
 if {[llength $violations] > 0} {
-  lassign [lindex $violations 0] name slew target
+  lassign [lindex $violations 0] worst_name worst_slew worst_target
   clock_slew_error [format "%d clock pins are still over their target, the worst %s at %.1f ps over %.1f ps" \
-                      [llength $violations] $name $slew $target]
+                      [llength $violations] $worst_name $worst_slew $worst_target]
 }
