@@ -1740,10 +1740,9 @@ derivative's later passes*) give these figures:
      - 12.68 / 14.35 mV
 
 The grade meets its aim of +10 ps at SS with +12.3 ps, 1.1 ps below release 1.3.1's +13.4
-ps; its worst
-path runs from ``s_axis_tvalid`` to the enable of one of the input queue's head clock
-gates, whose clock arrives about 130 ps before the clk mean from which the port's budget
-counts. Release 1.2.2's standard cells draw 0.40 mW more than release 1.2's (10.01 mW), on
+ps; its worst path runs from ``s_axis_tvalid`` to the enable of one of the input queue's
+head clock gates, whose clock arrives about 130 ps before the clk mean from which the
+port's budget counts. Release 1.2.2's standard cells draw 0.40 mW more than release 1.2's (10.01 mW), on
 74,434 placed cells (release 1.2 had 71,861) with 9.5% SLVT (5.9%).
 
 The dense-memory derivative
@@ -2128,9 +2127,9 @@ the clock trees with the SRAM clocks ahead of their drivers and the lite clock m
 the closing stages on the routed database, fill and the GDS. Global route left 1,546 gcell
 edges over their adjusted capacity by 1,789 tracks, every one with free tracks, and the
 detailed router ended with no violation. The sign-off command and every project check ran
-on its layout (run record *Release 1.4, the dense-memory derivative*). Its sign-off ended open:
-every check passed but clocks, whose five failing items stood in signoff/pending then, and
-every project check passed.
+on its layout (run record *Release 1.4, the dense-memory derivative*). Its sign-off ended
+open: every check passed but clocks, whose five failing items stood in signoff/pending
+then, and every project check passed.
 
 .. list-table::
    :header-rows: 1
@@ -2176,10 +2175,10 @@ every project check passed.
      - 44.80
 
 On that pass setup missed the derivative's aim of +20 ps at SS, at the output stream's head
-gate enable from ``m_axis_tready``, as release 1.2's worst path did. The port skew came from the
-output stream's head gate: the tree put it beside the clock pins at about (112, 32) um,
-and its gated trunk runs east over the constant table to the head registers beside the
-east edge. That trunk carried 200 ps of slew on the routed layout, and the buffers that
+gate enable from ``m_axis_tready``, as release 1.2's worst path did. The port skew came
+from the output stream's head gate: the tree put it beside the clock pins at about (112,
+32) um, and its gated trunk ran east over the constant table to the head registers beside
+the east edge. That trunk carried 200 ps of slew on the routed layout, and the buffers that
 the routed clock slew stage put on it brought the registers up to 84.5 ps after the clk
 mean. The drop on VSS, 16.27 mV, lies above the plan's estimate of 13 to 14 mV and within
 the limit, worst at (87.99, 178.20) um in lane 0 near the north edge, where the nearest
