@@ -310,10 +310,19 @@ test-ir-report:
 	  if [ $$status -eq 1 ]; then echo "test-ir-report: the report failed on the bad limit as it must"; \
 	  else echo "test-ir-report: the report did not fail (exit $$status)"; exit 1; fi
 
-# Whole sign-off: the flow from a clean build to the GDS, the sign-off command in both
-# modes, and the project's own checks on the final layout. Give SIGNOFF_OPTIONS=--record
-# to write the figures to runs/signoff.csv.
+# Whole sign-off of every level, one after another: for each, its flow from synthesis to
+# the GDS (each stage redone when its inputs changed), the sign-off command under the
+# level's configuration and then the project's own checks of its final layout. A level
+# that fails does not stop the next. Give SIGNOFF_OPTIONS=--record to write the figures
+# to runs/signoff.csv, and SIGNOFF_LEVELS to sign off some levels only.
+#   base     the wolin_fau level, release 1.1's flow on rtl/ (base.mk, wolin_fau.toml)
+#   grade    release 1.3.2, the grade's flow at 870 ps (grade.mk, wolin_fau_1150.toml)
+#   bin1060  release 1.2.2, the grade's layout at 943 ps (bin1060.mk, wolin_fau_eco.toml)
+#   dense    the dense-memory derivative (dense.mk, wolin_fau_dense.toml)
+SIGNOFF_LEVELS := base grade bin1060 dense
 SIGNOFF_OPTIONS ?=
+# The level that the target signoff signs off, set by each level's X-target variables
+SIGNOFF_LEVEL ?=
 SIGNOFF_CHECKS := check-floorplan cell-report test-cell-report scan-shift test-scan-shift clock-report \
   test-clock-report ir-report test-ir-report closure test-closure sim test-clock-gates test-clock-gates-mutants \
   test-control-regs test-control-regs-mutant test-eco-patch check-eco-frozen test-eco-frozen
@@ -321,7 +330,21 @@ SIGNOFF_CHECK_JOBS ?= 4
 # The target that builds the layout to be signed off
 SIGNOFF_BUILD := final
 .PHONY: signoff
+ifeq ($(SIGNOFF_LEVEL),)
+signoff:
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  echo "=== level $$level"; \
+	  $(MAKE) --no-print-directory $$level-signoff || { status=1; echo "=== level $$level FAILED"; }; \
+	done; \
+	echo "=== verdicts"; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory -s $$level-signoff-verdict || status=1; \
+	done; \
+	exit $$status
+else
 signoff: macro-views
+	@rm -f $(SIGNOFF_DIR)/report.json
 	$(MAKE) --no-print-directory $(SIGNOFF_BUILD)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(FLOW_THREADS) $(SIGNOFF_OPTIONS) || status=1; \
@@ -329,6 +352,13 @@ signoff: macro-views
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_CHECK_JOBS) --output-sync=target PLACE_STAGE=6_final \
 	  $(SIGNOFF_CHECKS) || { status=1; echo "=== project checks FAILED"; }; \
 	exit $$status
+endif
+
+# The verdict of a level's last sign-off run; no report is a failure
+.PHONY: signoff-verdict
+signoff-verdict:
+	@python3 -c 'import json, sys; print("$(SIGNOFF_LEVEL): " + json.load(open(sys.argv[1]))["verdict"])' \
+	  $(SIGNOFF_DIR)/report.json 2>/dev/null || { echo "$(SIGNOFF_LEVEL): no sign-off report in $(SIGNOFF_DIR)"; exit 1; }
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
@@ -348,6 +378,7 @@ include tests/closure.mk
 include tests/correlation.mk
 include tests/start_queue.mk
 include tests/lane_prefix.mk
+include base.mk
 include grade.mk
 include dense.mk
 include bin1060.mk

@@ -13,7 +13,7 @@ BIN1060_DIR := build/bin1060
 BIN1060_DESIGN := bin1060/design.json
 
 # The grade's build, with release 1.2.2's sign-off constraints, configuration and checks
-BIN1060_VARIABLES = $(GRADE_VARIABLES) \
+BIN1060_VARIABLES = $(GRADE_VARIABLES) SIGNOFF_LEVEL=bin1060 \
   SIGNOFF_CONFIG=signoff/$(DESIGN)_eco.toml SIGNOFF_DIR=build/signoff/$(DESIGN)_eco \
   MODE_SDC_DIR=eco/constraints VIEWS_SDC_DIR=eco/constraints \
   SIM_DESIGN=$(BIN1060_DESIGN) SIM_DIR=$(BIN1060_DIR)/sim QUEUE_GATE_DESIGN=$(BIN1060_DESIGN) \

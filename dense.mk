@@ -29,7 +29,7 @@ DENSE_CHECKS := check-floorplan test-check-floorplan cell-report test-cell-repor
 
 # The derivative's files in place of release 1.2's. Every folder that a check writes
 # moves under build/dense.
-DENSE_VARIABLES = \
+DENSE_VARIABLES = SIGNOFF_LEVEL=dense \
   SYNTH_DIR=$(DENSE_DIR)/synth SYNTH_SDC=dense/constraints/func.sdc SYNTH_FILES="$(DENSE_RTL_FILES)" \
   SYNTH_NETLIST=$(DENSE_DIR)/synth/$(DESIGN).v SYNTH_MACROS="$(DENSE_MACROS)" \
   SYNTH_UNITS_DIR=$(DENSE_DIR)/synth-units \

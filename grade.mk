@@ -38,7 +38,7 @@ GRADE_ROUTED_SETUP_MARGIN := 20
 
 # The grade's files in place of release 1.2's. Every folder that a check writes moves
 # under build/grade, so that both releases can be checked side by side.
-GRADE_VARIABLES = \
+GRADE_VARIABLES = SIGNOFF_LEVEL=grade \
   SYNTH_DIR=$(GRADE_DIR)/synth SYNTH_SDC=grade/constraints/func.sdc SYNTH_FILES="$(GRADE_RTL_FILES)" \
   SYNTH_NETLIST=$(GRADE_DIR)/synth/$(DESIGN).v \
   FLOW_DIR=$(GRADE_FLOW_DIR) FLOW_CONFIG_FILES="flow/config.mk grade/config.mk" \
