@@ -10,9 +10,9 @@ SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
 SIGNOFF_DIR := build/signoff/$(DESIGN)_eco
 
 # Release 1.2's RTL change is a patch that make applies to a copy of the RTL. Release 1.2
-# itself was an ECO on the routed database of release 1.1 (eco.mk, make final), whose
-# stages run at commit 793d6ca; the plain flow targets here build release 1.1's flow on
-# rtl/, and release 1.2.2 is the grade's layout signed off at release 1.2's clocks
+# itself was an ECO on the routed database of release 1.1 (eco.mk, make final); the plain
+# flow targets here build release 1.1's flow on rtl/, the wolin_fau level (make base-X),
+# and release 1.2.2 is the grade's layout signed off at release 1.2's clocks
 # (make bin1060-X).
 ECO_DIR := build/eco
 ECO_DESIGN := eco/design.json

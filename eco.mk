@@ -1,7 +1,9 @@
 # Release 1.2: ECO on the routed database of release 1.1
 #
-# These stages built release 1.2 at commit 793d6ca. Release 1.2.1 is the grade's layout
-# signed off at 1.06 GHz (bin1060.mk), and neither its build nor CI runs them.
+# These stages built release 1.2 at commit 793d6ca. No sign-off configuration reads their
+# layout now: release 1.2.2 is the grade's layout signed off at 1.06 GHz (bin1060.mk). The
+# wolin_fau level's checks (base.mk) run them on that level's layout, where they stop at
+# the clock stage; CI does not run them.
 
 ECO_RTL_DIR := $(ECO_DIR)/rtl
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml

@@ -1701,9 +1701,13 @@ stream from ``m_axis_tready`` and of the input queue from ``s_axis_tvalid``, who
 were all SLVT by then, so the swaps could not move them.
 
 Release 1.2 was an ECO on release 1.1's routed database (see ECO of release 1.2). The
-start-edge mend changes release 1.1's RTL too, and release 1.1's flow on the mended RTL
-ended its post-route repair 110.7 ps short of setup at SS by the router's extraction, so
-the ECO has no database to stand on. Laid out anew at 943 ps in release 1.2's RTL with the
+mends change release 1.1's RTL too. On the RTL of release 1.2.1, release 1.1's flow ended
+its post-route repair 110.7 ps short of setup at SS by the router's extraction. On
+``rtl/`` with both mends, the ``wolin_fau`` level of ``make signoff``, it meets setup at
+sign-off (+6.0 ps at SS) but fails sign-off's electrical and clocks checks by one input
+slew and two register clock pins, and the ECO stops at its clock stage on that layout:
+after the patch reroutes 3,101 nets, extraction finds 275 layout faults
+(``signoff/pending``). Laid out anew at 943 ps in release 1.2's RTL with the
 grade's stages, the layout left 59 registers of the modular adders' sum stage under the
 closing stages' 20 ps target, the worst 12.9 ps short at SS with the grade's adder clock
 delays. These are the carry paths from the select registers that the grade's RTL splits
@@ -1711,8 +1715,8 @@ into 64-bit quarters and copies, with the function, latency and restart interval
 unchanged. The grade's RTL laid out at 943 ps met its setup target, but the router's
 repair in its tree stage wired one inverter to the wrong adder's carry register, which
 sign-off's equivalence checks caught, so release 1.2.2 takes the grade's layout. The
-ECO's scripts and its frozen table stay in the tree for commit 793d6ca, and neither the
-build nor CI runs them.
+ECO's scripts and its frozen table stay in the tree; the ``wolin_fau`` level's checks run
+them, and CI does not.
 
 The sign-off runs of the layout (run record *Releases 1.2.2 and 1.3.2 and the
 derivative's later passes*) give these figures:
@@ -2557,6 +2561,11 @@ The project's own checks cover what the sign-off command does not measure.
      - the grade's flow from synthesis to the GDS, the whole sign-off command on its
        layout at 943 ps under ``signoff/wolin_fau_eco.toml`` (release 1.2.2), and the
        project's own checks on that layout with their tests, four at a time
+   * - ``make signoff``
+     - every level one after another, each as its own target below and
+       ``make base-signoff`` (release 1.1's flow on ``rtl/`` under
+       ``signoff/wolin_fau.toml``), going on past a level that fails; then each level's
+       verdict
    * - ``make signoff`` at commit 793d6ca
      - release 1.1's flow to the GDS, the ECO on its routed database, the whole sign-off
        command on the ECO's layout in both modes, and the project's own checks on that

@@ -319,6 +319,18 @@ over the whole core, marked "whole core".
      - not recorded
      - 0 (router); sign-off drc passes
      - 53.0%
+   * - `the wolin_fau level <signoff_levels.rst>`__, release 1.1's flow on ``rtl/``
+     - 868e9dd, clean build
+     - GDS, whole sign-off run (electrical and clocks failed), every project check
+       (release 1.2's ECO stops at its clock stage)
+     - 2
+     - 73,631
+     - +6.0 (sign-off, func SS, extracted)
+     - 0
+     - +2.7 (FF)
+     - not recorded
+     - 0 (router); sign-off drc passes
+     - 53.8%
 
 The throughput figure comes from the bench, not from a layout: 30.39 cycles a product at
 three lanes and 45.01 at two (RTL of 0fb32c1), 45.05 at two after the timing fixes (RTL of
@@ -354,8 +366,11 @@ the simulator's runs, the clock gate and queue gate checks, the control register
 bench, proof and lockstep run, the modular adder check, the input queue's start-edge
 bench and the lane's prefix-adder bench, each beside a run that shows it failing on a bad
 input. ``make bin1060-signoff`` runs the same on the same layout at 943 ps under
-``signoff/wolin_fau_eco.toml`` (release 1.2.2). ``make signoff`` at commit 793d6ca runs
-release 1.1's flow, release 1.2's ECO on it and that release's sign-off and checks.
+``signoff/wolin_fau_eco.toml`` (release 1.2.2). ``make base-signoff`` runs release
+1.1's flow on ``rtl/``, its sign-off under ``signoff/wolin_fau.toml`` and release 1.2's
+checks, release 1.2's ECO on that layout among them. ``make signoff`` runs the four, one
+level after another, and prints each level's verdict; at commit 793d6ca it ran release
+1.1's flow, release 1.2's ECO on it and that release's sign-off and checks.
 
 .. list-table::
    :header-rows: 1
@@ -404,7 +419,13 @@ release 1.1's flow, release 1.2's ECO on it and that release's sign-off and chec
      - pictures of the drop on each rail, of the placement by unit and of the layout in
        ``build/images``
    * - ``make signoff``
-     - at commit 793d6ca, release 1.2's whole sign-off and the project's own checks
+     - the whole sign-off of every level (``base``, ``grade``, ``bin1060``, ``dense``),
+       each from its own flow, then each level's verdict; at commit 793d6ca, release
+       1.2's whole sign-off and the project's own checks
+   * - ``make base-X``
+     - target X for the ``wolin_fau`` level: release 1.1's flow on ``rtl/`` with its
+       post-route ECO, ``constraints/``, ``design.json`` and ``signoff/wolin_fau.toml``
+       (``base.mk``); for example ``make base-signoff``, ``base-clock-report``
    * - ``make bin1060-X``
      - target X for release 1.2.2: the grade's build with release 1.2's sign-off
        constraints, ``bin1060/design.json`` and ``signoff/wolin_fau_eco.toml``
