@@ -50,3 +50,31 @@ checks stand in ``signoff/pending``; no fix was tried. The slew buffer load_slew
 inserted by the flow's repair before routing, and the post-route ECO left its input over
 the limit; the level's flow has neither the routed clock slew stage nor the clock-pin
 slew target of the grade's and the derivative's flows.
+
+The grade, release 1.2.2 and the derivative
+-------------------------------------------
+
+In clean clones of 868e9dd, ``make grade-close-final`` and ``make dense-close-final`` at
+8 threads built the grade's and the derivative's layouts (74,434 and 71,488 placed
+standard cells, as in the clean builds of commit 5b5aaec), then ``make grade-signoff`` and
+``make dense-signoff`` ran side by side with ``FLOW_THREADS=4``, without ``--record``, so
+that the record check compared their figures with ``runs/signoff.csv``:
+
+::
+
+    SIGNOFF PASS wolin_fau_1150: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS wolin_fau_dense: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Their figures equal the recorded ones: setup +12.3 ps and hold +2.6 ps for the grade,
++25.5 ps and +1.9 ps for the derivative. Every project check of both levels passed, and
+each test failed on its bad input. The lock check had nothing to compare in those clones,
+which have no copy of the locked files beside them; ``signoff lock`` in the project
+passes.
+
+Release 1.2.2 was not run whole here, for lack of time: ``make bin1060-signoff-route``
+(slack, electrical and clocks of ``signoff/wolin_fau_eco.toml``) on the grade's layout
+above passed, setup +85.3 ps at SS and hold +2.6 ps at FF, equal to its recorded figures.
+Its last whole run is the clean build of commit 5b5aaec (run record *Releases 1.2.2 and
+1.3.2 and the derivative's later passes*), which ended SIGNOFF PASS.
+
+No single ``make signoff`` ran all four levels in one go.
