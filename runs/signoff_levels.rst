@@ -15,6 +15,12 @@ The wolin_fau level
 synthesis to the GDS of its post-route ECO took about 7 minutes, and the sign-off command
 36 minutes at 8 threads. Its figures are the ``wolin_fau`` rows of ``runs/signoff.csv``.
 
+.. image:: images/routed_wolin_fau_level.png
+   :width: 480
+   :alt: Routed layout of the wolin_fau level: the macros of release 1.1's floorplan, Z1 banks along the north edge, Z2 banks and the constant table along the south edge, the E banks in the east and the empty keep-out in the north-east corner
+
+The picture was made by ``make base-layout-image`` from the run's final DEF.
+
 Excerpt of the sign-off command's output::
 
     FAIL  electrical   11 of 13 items passed, 1058 s
