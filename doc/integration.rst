@@ -23,9 +23,10 @@ Views
 Every view of releases 1.2.2 and 1.3.2 is built from a clean checkout by ``make
 bin1060-views`` and ``make grade-views``, after the grade's build or ``make signoff``, into
 ``build/bin1060/views/handoff`` and ``build/grade/views/handoff``. None of them is
-committed. Each target then loads each view once, LEF, Liberty, netlists, SPEF and SDC in OpenROAD and the GDS in
-KLayout, and fails when one does not load; ``make test-views`` shows it failing on a
-truncated timing view, a pin on a missing layer and constraints that keep a Tcl variable.
+committed. Each target then loads each view once, LEF, Liberty, netlists, SPEF and SDC in
+OpenROAD and the GDS in KLayout, and fails when one does not load; ``make
+bin1060-test-views`` and ``make grade-test-views`` show it failing on a truncated timing
+view, a pin on a missing layer and constraints that keep a Tcl variable.
 The folder's ``README.rst`` describes each file.
 
 .. list-table::
