@@ -21,8 +21,5 @@ BIN1060_VARIABLES = $(GRADE_VARIABLES) SIGNOFF_LEVEL=bin1060 \
   IMAGE_DIR=$(BIN1060_DIR)/images SIGNOFF_ROUTE_DIR=$(BIN1060_DIR)/signoff-route \
   VIEWS_DIR=$(BIN1060_DIR)/views/handoff
 
-# The sign-off command's function checks read release 1.2.2's design description
-signoff-function: $(GRADE_RTL_FILES)
-
 bin1060-%: $(GRADE_RTL_FILES)
 	$(MAKE) --no-print-directory $(BIN1060_VARIABLES) $*

@@ -18,7 +18,6 @@ DENSE_RTL_PATCH := dense/rtl.patch
 DENSE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DENSE_DESIGN)"))["files"]))')
 DENSE_MACROS := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DENSE_DESIGN)"))["macros"]))')
 DENSE_FLOW_DIR := $(CURDIR)/$(DENSE_DIR)/flow
-DENSE_SLEW_RESULTS := $(DENSE_FLOW_DIR)/results/asap7/$(DESIGN)/slew
 DENSE_FINAL_RESULTS := $(DENSE_FLOW_DIR)/results/asap7/$(DESIGN)/close
 DENSE_FLOW_SCRIPTS := $(wildcard dense/flow/*.tcl) $(GRADE_FLOW_SCRIPTS)
 DENSE_CHECKS := check-floorplan test-check-floorplan cell-report test-cell-report scan-shift test-scan-shift \
@@ -44,7 +43,7 @@ DENSE_VARIABLES = SIGNOFF_LEVEL=dense \
   SCAN_DIR=$(DENSE_DIR)/scan IMAGE_DIR=$(DENSE_DIR)/images SIGNOFF_ROUTE_DIR=$(DENSE_DIR)/signoff-route \
   CONTROL_REGS_DIR=$(DENSE_DIR)/tests/control_regs SCAN_MACRO_MODELS=dense/models \
   SIGNOFF_CHECKS="$(DENSE_CHECKS)" ROUTED_REPAIR_TCL=$(GRADE_ROUTED_REPAIR_TCL) \
-  ECO_START_ODB=$(DENSE_SLEW_RESULTS)/7_2_clock.odb ECO_START_SDC=$(DENSE_SLEW_RESULTS)/7_2_clock.sdc
+  CLOCK_SLEW_SDC=dense/constraints/flow.sdc
 
 .PHONY: dense-rtl
 

@@ -1,12 +1,13 @@
 # Release 1.2: ECO on the routed database of release 1.1
 #
-# These stages built release 1.2 at commit 793d6ca. No sign-off configuration reads their
-# layout now: release 1.2.2 is the grade's layout signed off at 1.06 GHz (bin1060.mk). The
-# wolin_fau level's checks (base.mk) run them on that level's layout, where they stop at
-# the clock stage; CI does not run them.
+# The Makefile does not include this file, and neither make signoff nor CI runs it: no
+# layout that is signed off now needs release 1.2's ECO (release 1.2.2 is the grade's
+# layout, bin1060.mk). Its stages (make final), the patch's test (test-eco-patch) and the
+# comparison of its frozen table (check-eco-frozen, test-eco-frozen) run at commit
+# 793d6ca, on the routed database of release 1.1 that the flow of that commit builds. The
+# RTL change itself, which later releases start from, is made by eco/rtl.mk.
 
-ECO_RTL_DIR := $(ECO_DIR)/rtl
-ECO_CONFIG := signoff/$(DESIGN)_eco.toml
+PATCH_RESULTS := $(FLOW_DIR)/results/asap7/$(DESIGN)/patch
 PATCH_LOGS := $(FLOW_DIR)/logs/asap7/$(DESIGN)/patch
 ECO_LIBERTY := $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_LVT_TT_nldm_2*.lib.gz)) \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib
@@ -17,17 +18,7 @@ ECO_STAGE = $(FLOW) FLOW_VARIANT=patch ECO_EDITS=$(CURDIR)/$(ECO_DIR)/edits.tcl 
   || { tail -n 20 $(PATCH_LOGS)/$(2).log; exit 1; }; \
   grep -E '^(ECO|Error)' $(PATCH_LOGS)/$(2).log
 
-.PHONY: eco-rtl eco-synth eco-edits eco-patch eco-timing final test-eco-patch
-
-# Apply the RTL change to a copy of the released RTL
-$(ECO_RTL_FILES) &: eco/rtl.patch $(RTL_FILES)
-	rm -rf $(ECO_RTL_DIR)
-	mkdir -p $(ECO_DIR)
-	cp -r rtl $(ECO_RTL_DIR)
-	patch -s -p2 -d $(ECO_RTL_DIR) < eco/rtl.patch
-	touch $(ECO_RTL_FILES)
-
-eco-rtl: $(ECO_RTL_FILES)
+.PHONY: eco-synth eco-edits eco-patch eco-timing final test-eco-patch
 
 eco-synth: $(ECO_SYNTH_NETLIST)
 
@@ -76,9 +67,6 @@ $(PATCH_RESULTS)/7_5_setup.odb: $(PATCH_RESULTS)/7_4_hold.odb flow/eco/setup_swa
 # The start's fill cells put back where they still fit, for the flow's fill step
 $(PATCH_RESULTS)/5_2_route.odb: $(PATCH_RESULTS)/7_5_setup.odb flow/eco/close.tcl $(ECO_COMMON)
 	@$(call ECO_STAGE,close,7_6_close,ECO_STAGE_IN=7_5_setup)
-
-# The simulator's runs take the ECO's RTL
-$(SIM_DIR)/files.f: $(ECO_RTL_FILES)
 
 eco-timing: $(PATCH_RESULTS)/5_2_route.odb
 

@@ -129,8 +129,20 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 # Final report and GDS
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_prepare.tcl
 
+# Routed clock slew
+# Register and macro clock pins held to sign-off's clock-pin limit of 60 ps at the typical
+# corner, measured at the slow corner, before the post-route ECO: without this target
+# two register clock pins of the level came to 61.4 ps at TT
+export ECO_CLOCK_PIN_SLEW = 60
+
 # Post-route ECO
 # Slew and capacitance limits keep this share in hand in the repair on extracted
 # parasitics, for the difference between the flow's extraction and sign-off's.
 export ECO_SLEW_MARGIN = 10
 export ECO_CAP_MARGIN = 10
+# The Liberty's slew limit of the cells, 320 ps, which the electrical check holds. The
+# repair on extracted parasitics repairs slew only at pins over the limit that the
+# session holds, so the level's repair holds this limit less ECO_SLEW_MARGIN: without
+# that, a buffer input that this extraction read at 317.6 ps was left, and sign-off read
+# 328.8 ps there.
+export ECO_SLEW_LIMIT = 320

@@ -4,6 +4,12 @@
 
 include $(dir $(DESIGN_CONFIG))../flow/config.mk
 
+# Routed clock slew
+# The grade's routed clock slew stage holds the tree to its constraints' clock-path limit
+# alone, with no clock-pin target of its own: its clock pins meet sign-off's 60 ps at the
+# typical corner without one
+export ECO_CLOCK_PIN_SLEW =
+
 # Clock tree
 # Timing repair after the tree aims 40 ps above zero. On the grade's first layout, repaired
 # to zero there, the ends of the modular adders and of the Z2 and E read register lost 40 to

@@ -29,7 +29,8 @@ run_sequence() {
 }
 
 # Start the function checks beside the flow, since neither reads the other
-run_step signoff-function &
+function_step=${CI_FUNCTION_STEP:-signoff-function}
+run_step "$function_step" &
 function_job=$!
 
 # Build the placed design, then check it in parallel
@@ -44,7 +45,7 @@ wait
 passed=0
 failed=0
 failures=""
-for step in signoff-function $CI_FLOW_STEPS $CI_PLACED_STEPS; do
+for step in $function_step $CI_FLOW_STEPS $CI_PLACED_STEPS; do
   echo
   echo "=== $step"
   if [ -f "$log_dir/$step.log" ]; then
