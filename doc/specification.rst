@@ -1398,9 +1398,10 @@ ECO of release 1.2
 ------------------
 
 Release 1.2 changes release 1.1's block as a production owner changes a released one: by
-an ECO on its routed database, not by a new flow run. Release 1.1's RTL, constraints and
-flow scripts stay as they are, so ``make`` rebuilds its final database byte for byte, and
-the ECO runs on a copy of it as the flow variant ``patch`` (``make final``). The RTL
+an ECO on its routed database, not by a new flow run. At commit 793d6ca release 1.1's
+RTL, constraints and flow scripts stood as released, so ``make`` rebuilt its final
+database byte for byte, and the ECO ran on a copy of it as the flow variant ``patch``
+(``make final`` at that commit; the Makefile no longer includes its stages). The RTL
 change (see Clock gates) and the test changes are patches in eco/, which make applies to
 copies. The ECO has its own sign-off configuration with the block's limits and a frozen
 table that keeps ports, pins, pin order, outline and the placement of every cell of
@@ -1703,20 +1704,23 @@ were all SLVT by then, so the swaps could not move them.
 Release 1.2 was an ECO on release 1.1's routed database (see ECO of release 1.2). The
 mends change release 1.1's RTL too. On the RTL of release 1.2.1, release 1.1's flow ended
 its post-route repair 110.7 ps short of setup at SS by the router's extraction. On
-``rtl/`` with both mends, the ``wolin_fau`` level of ``make signoff``, it meets setup at
-sign-off (+6.0 ps at SS) but fails sign-off's electrical and clocks checks by one input
-slew and two register clock pins, and the ECO stops at its clock stage on that layout:
-after the patch reroutes 3,101 nets, extraction finds 275 layout faults
-(``signoff/pending``). Laid out anew at 943 ps in release 1.2's RTL with the
+``rtl/`` with both mends, the block's own flow is the ``wolin_fau`` level of ``make
+signoff``: release 1.1's flow with the routed clock slew stage between routing and the
+post-route ECO, which holds the tree to a clock-path target of 94 ps (a tenth of the
+period; the level's constraints set no clock-path limit) and register and macro clock
+pins to sign-off's 60 ps, each less the ECO's 10% margin at SS, and with the post-route
+repair aimed at the Liberty's 320 ps slew limit less the same margin. It signs off:
+setup +27.3 ps at SS, hold +3.0 ps at FF, the worst clock pin 42.9 ps at TT and the worst
+input slew 295.5 ps at SS (run record *Sign-off of every level*). Release 1.2's ECO is not run on
+that layout: its scripts, patch and frozen table stay in the tree outside the build and
+CI, and run at commit 793d6ca. Laid out anew at 943 ps in release 1.2's RTL with the
 grade's stages, the layout left 59 registers of the modular adders' sum stage under the
 closing stages' 20 ps target, the worst 12.9 ps short at SS with the grade's adder clock
 delays. These are the carry paths from the select registers that the grade's RTL splits
 into 64-bit quarters and copies, with the function, latency and restart interval
 unchanged. The grade's RTL laid out at 943 ps met its setup target, but the router's
 repair in its tree stage wired one inverter to the wrong adder's carry register, which
-sign-off's equivalence checks caught, so release 1.2.2 takes the grade's layout. The
-ECO's scripts and its frozen table stay in the tree; the ``wolin_fau`` level's checks run
-them, and CI does not.
+sign-off's equivalence checks caught, so release 1.2.2 takes the grade's layout.
 
 The sign-off runs of the layout (run record *Releases 1.2.2 and 1.3.2 and the
 derivative's later passes*) give these figures:
@@ -2536,10 +2540,10 @@ The project's own checks cover what the sign-off command does not measure.
    * - ``make test-start-queue``, ``make test-start-queue-mutants``
      - the input queue alone against the start-edge rule (see Start and done transfers),
        seven cases, and that the testbench fails on each of four mutants of the rule
-   * - ``make test-eco-patch``
+   * - ``make test-eco-patch`` at commit 793d6ca
      - that the functional patch fails on a new netlist whose register the layout does
        not have
-   * - ``make check-eco-frozen``, ``make test-eco-frozen``
+   * - ``make check-eco-frozen``, ``make test-eco-frozen`` at commit 793d6ca
      - that the frozen table of the ECO's sign-off configuration lists exactly the cells
        that the ECO removed, and that the comparison fails on a table short of one
    * - ``make check-control-regs-proof``, ``make test-control-regs-proof-mutant``
@@ -2563,9 +2567,11 @@ The project's own checks cover what the sign-off command does not measure.
        project's own checks on that layout with their tests, four at a time
    * - ``make signoff``
      - every level one after another, each as its own target below and
-       ``make base-signoff`` (release 1.1's flow on ``rtl/`` under
-       ``signoff/wolin_fau.toml``), going on past a level that fails; then each level's
-       verdict
+       ``make base-signoff`` (the flow on ``rtl/`` under ``signoff/wolin_fau.toml``),
+       going on past a level that fails; then each level's verdict. It fails unless
+       every level ends SIGNOFF PASS and every project check passes
+   * - ``make test-signoff-verdict``
+     - that the verdict step fails on a sign-off report whose verdict is OPEN
    * - ``make signoff`` at commit 793d6ca
      - release 1.1's flow to the GDS, the ECO on its routed database, the whole sign-off
        command on the ECO's layout in both modes, and the project's own checks on that

@@ -331,6 +331,17 @@ over the whole core, marked "whole core".
      - not recorded
      - 0 (router); sign-off drc passes
      - 53.8%
+   * - `the wolin_fau level <signoff_levels.rst>`__, with the routed clock slew stage and the ECO's slew aim, in the whole ``make signoff``
+     - 655c16e, clean build
+     - GDS, whole sign-off run (SIGNOFF PASS), every project check
+     - 2
+     - 75,098
+     - +27.3 (sign-off, func SS, extracted)
+     - 0
+     - +3.0 (func and shift, FF)
+     - not recorded
+     - 0 (router); sign-off drc passes
+     - 54.1%
 
 The throughput figure comes from the bench, not from a layout: 30.39 cycles a product at
 three lanes and 45.01 at two (RTL of 0fb32c1), 45.05 at two after the timing fixes (RTL of
@@ -366,11 +377,13 @@ the simulator's runs, the clock gate and queue gate checks, the control register
 bench, proof and lockstep run, the modular adder check, the input queue's start-edge
 bench and the lane's prefix-adder bench, each beside a run that shows it failing on a bad
 input. ``make bin1060-signoff`` runs the same on the same layout at 943 ps under
-``signoff/wolin_fau_eco.toml`` (release 1.2.2). ``make base-signoff`` runs release
-1.1's flow on ``rtl/``, its sign-off under ``signoff/wolin_fau.toml`` and release 1.2's
-checks, release 1.2's ECO on that layout among them. ``make signoff`` runs the four, one
-level after another, and prints each level's verdict; at commit 793d6ca it ran release
-1.1's flow, release 1.2's ECO on it and that release's sign-off and checks.
+``signoff/wolin_fau_eco.toml`` (release 1.2.2). ``make base-signoff`` runs the flow on
+``rtl/`` (the plain targets' flow), its sign-off under ``signoff/wolin_fau.toml`` and the
+project's checks of that layout. ``make signoff`` runs the four, one level after another,
+prints each level's verdict and passes only if every level ends SIGNOFF PASS and every
+project check passes. Release 1.2's ECO (``eco.mk``, its stages, patch test and
+frozen-table checks) is outside the build and CI and runs at commit 793d6ca, where ``make
+final`` built it on release 1.1's routed database and ``make signoff`` signed it off.
 
 .. list-table::
    :header-rows: 1
@@ -385,17 +398,17 @@ level after another, and prints each level's verdict; at commit 793d6ca it ran r
      - synthesis into ``build/synth``
    * - ``make floorplan``, ``make place``, ``make cts``, ``make global-route``, ``make route``
      - the flow into ``build/flow``, each stage from the one before
-   * - ``make eco``, ``make finish``
-     - the post-route ECO on the routed database (repair on extracted wires, the touched
-       nets routed again), then fill, the final report and the GDS, in the flow variant
-       ``eco``, whose layout is the final one
-   * - ``make final``
-     - the ECO of release 1.2 on release 1.1's final database (patch, clock, repair, hold,
-       setup and close stages in the flow variant ``patch``), then fill, the final report
-       and the GDS; its layout is the final one (``eco.mk``)
+   * - ``make slew``
+     - the routed clock slew stage in the flow variant ``slew``: buffers on the clock
+       wires whose pins are over the clock-path limit, or register and macro clock pins
+       over the clock-pin target, at the slow corner
+   * - ``make eco``, ``make finish``, ``make final``
+     - the post-route ECO on the slew stage's database (repair on extracted wires, the
+       touched nets routed again), then fill, the final report and the GDS, in the flow
+       variant ``eco``, whose layout is the final one
    * - ``make test-clock-gates``, ``make test-clock-gates-mutants``, ``make test-control-regs``
-     - the clock gate check and the control register unit bench on the ECO's RTL, with the
-       runs that show them failing on a mutant
+     - the clock gate check and the control register unit bench on release 1.2's RTL, with
+       the runs that show them failing on a mutant
    * - ``make check-floorplan``
      - the floorplan and scan check on the placed design
    * - ``make equivalence NETLIST=...``
@@ -420,11 +433,16 @@ level after another, and prints each level's verdict; at commit 793d6ca it ran r
        ``build/images``
    * - ``make signoff``
      - the whole sign-off of every level (``base``, ``grade``, ``bin1060``, ``dense``),
-       each from its own flow, then each level's verdict; at commit 793d6ca, release
-       1.2's whole sign-off and the project's own checks
+       each from its own flow, then each level's verdict; it fails unless every level
+       ends SIGNOFF PASS and every project check passes. At commit 793d6ca, release 1.2's
+       whole sign-off and the project's own checks
+   * - ``make signoff-verdict``, ``make test-signoff-verdict``
+     - a level's last verdict, which fails unless it is SIGNOFF PASS, and the run that
+       shows it failing on SIGNOFF OPEN
    * - ``make base-X``
-     - target X for the ``wolin_fau`` level: release 1.1's flow on ``rtl/`` with its
-       post-route ECO, ``constraints/``, ``design.json`` and ``signoff/wolin_fau.toml``
+     - target X for the ``wolin_fau`` level, the plain targets' flow on ``rtl/`` with its
+       routed clock slew stage and post-route ECO, ``constraints/``, ``design.json`` and
+       ``signoff/wolin_fau.toml``, with its checks' folders under ``build/base``
        (``base.mk``); for example ``make base-signoff``, ``base-clock-report``
    * - ``make bin1060-X``
      - target X for release 1.2.2: the grade's build with release 1.2's sign-off

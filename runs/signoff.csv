@@ -2,19 +2,19 @@ name,figure,value
 wolin_fau,bench_busy_end_ns,138518
 wolin_fau,bench_busy_start_ns,977
 wolin_fau,bench_product_cycles,44.8
-wolin_fau,cell_area_um2,12429.8
+wolin_fau,cell_area_um2,12566.6
 wolin_fau,core_area_um2,63160.6
 wolin_fau,die_area_um2,63160.6
 wolin_fau,excepted_endpoints,8
 wolin_fau,exceptions,7
-wolin_fau,hold_slack_ns,0.002737
+wolin_fau,hold_slack_ns,0.003039
 wolin_fau,max_delays_ns,0.943
 wolin_fau,period_ns,0.943
-wolin_fau,power_mw,34.9903
-wolin_fau,setup_slack_ns,0.006022
+wolin_fau,power_mw,35.1376
+wolin_fau,setup_slack_ns,0.027301
 wolin_fau,synth_cells,60157
 wolin_fau,timed_endpoints,97262
-wolin_fau,wire_length_um,1.32657e+06
+wolin_fau,wire_length_um,1.33043e+06
 wolin_fau_1150,bench_busy_end_ns,127795
 wolin_fau_1150,bench_busy_start_ns,902
 wolin_fau_1150,bench_product_cycles,44.8
