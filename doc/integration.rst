@@ -11,8 +11,8 @@ gives what you need to place, clock, power and test the block.
 Releases 1.2.2 and 1.3.2 are one layout, signed off at 943 ps and at 870 ps, and the
 table under The 1.15 GHz grade gives their figures. Other figures that depend on the
 layout come from the layout of release 1.2, the ECO on release 1.1's routed database
-(commit 793d6ca), and its whole sign-off run (``make signoff`` at that commit). Use the table's figures
-for releases 1.2.2 and 1.3.2. Releases 1.2.1 and 1.3.1 lose R, U1 and ROW_BASE when a
+(commit 793d6ca), and its whole sign-off run (``make signoff`` at that commit). Use the
+table's figures for releases 1.2.2 and 1.3.2. Releases 1.2.1 and 1.3.1 lose R, U1 and ROW_BASE when a
 lite reset takes effect while the input queue holds a start back (*Wolin-FAU interface*,
 Resets); do not use them. What remains open for an integrator is listed at the end of
 this page.

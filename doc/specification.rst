@@ -1709,9 +1709,9 @@ signoff``: release 1.1's flow with the routed clock slew stage between routing a
 post-route ECO, which holds the tree to a clock-path target of 94 ps (a tenth of the
 period; the level's constraints set no clock-path limit) and register and macro clock
 pins to sign-off's 60 ps, each less the ECO's 10% margin at SS, and with the post-route
-repair aimed at the Liberty's 320 ps slew limit less the same margin. It signs off:
-setup +27.3 ps at SS, hold +3.0 ps at FF, the worst clock pin 42.9 ps at TT and the worst
-input slew 295.5 ps at SS (run record *Sign-off of every level*). Release 1.2's ECO is not run on
+repair aimed at the Liberty's 320 ps slew limit less the same margin. It signs off at
+every limit of its configuration; its figures stand in the README's table, section The
+wolin_fau level (run record *Sign-off of every level*). Release 1.2's ECO is not run on
 that layout: its scripts, patch and frozen table stay in the tree outside the build and
 CI, and run at commit 793d6ca. Laid out anew at 943 ps in release 1.2's RTL with the
 grade's stages, the layout left 59 registers of the modular adders' sum stage under the
